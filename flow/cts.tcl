@@ -167,16 +167,14 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# branches from the trunk
-# A clock gate whose registers run late, and each macro, get a branch of
-# their own from the trunk: a delay stage and a buffer beside the clock pin,
-# hung on one of the trunk nodes nearest to it. The gates' registers are
-# brought back to the mean of the registers that no gate drives. The macros
-# are set about 0.6 ns ahead of the registers' mean at the slow corner, which
-# gives the read data more of the cycle and meets the macro inputs' hold with
-# less padding. Both are judged at the slow corner.
+# early macro clocks
+# Each macro's clock pins get a branch of their own: two delay stages and a
+# buffer beside the pins, fed from its clock's tree near them, so that they
+# run about 0.6 ns ahead of the registers' mean arrival at the slow corner.
+# The read data then has more of the cycle, and the macro inputs meet their
+# hold with less padding. A macro behind a clock gate stays behind it.
 set early_target 0.6
-set late_gate 0.15
+set reach [expr {200 * $dbu}]
 
 # A pin's latency is measured as the port budgets measure the registers',
 # midway between early and late, once the timing is up to date.
@@ -194,186 +192,124 @@ proc driver_pin {net} {
     }
 }
 
-# A branch starts on the deepest of the trunk nodes nearest to its pins, one
-# node at each depth that can take another load.
-proc add_branch {name pins} {
-    lassign [[lindex $pins 0] getAvgXY] found x y
-    set nearest [dict create]
-    foreach node $::trunk_nodes {
-        lassign $node net node_x depth
-        if {[llength [$net getITerms]] > 7} continue
-        if {![dict exists $nearest $depth] || abs($node_x - $x) < [lindex [dict get $nearest $depth] 1]} {
-            dict set nearest $depth [list $net [expr {abs($node_x - $x)}]]
-        }
-    }
-    set start [lindex [dict get $nearest [lindex [lsort -integer [dict keys $nearest]] end]] 0]
-    set y [expr {$y + ($::trunk_y > $y ? 15 : -15) * $::dbu}]
-    set delay [add_buffer ${name}_delay sg13g2_buf_2 $x $y $start]
-    set output [add_buffer $name sg13g2_buf_8 $x $y $delay]
-    foreach pin $pins {
-        set old [$pin getNet]
-        $pin disconnect
-        $pin connect $output
-        if {$old ne "NULL"} {
-            prune $old
-        }
-    }
-    list [[ord::get_db_block] findInst ${name}_delay] $nearest
-}
-
-# A tree buffer left without loads goes, and so does its net.
-proc prune {net} {
+# The ungated tree is the trunk and the buffers below its taps, short of any
+# clock gate.
+proc tree_nets {net} {
+    set found [list $net]
     foreach pin [$net getITerms] {
-        if {[$pin isInputSignal]} {
-            return
-        }
-    }
-    set driver [driver_pin $net]
-    if {$driver eq ""} {
-        return
-    }
-    set inst [[ord::get_db_block] findInst [file dirname $driver]]
-    if {![regexp {_(buf|inv)_} [[$inst getMaster] getName]] || [llength [$net getBTerms]]} {
-        return
-    }
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    prune $input
-}
-
-# Each branch {stage nearest pin target} moves to the deepest of its nodes
-# that brings its pin to the target latency or ahead of it, by the node's
-# latency and the branch's own delay. The delay stage then trims the rest,
-# each of its sizes tried on every branch at once.
-proc settle_branches {branches} {
-    detailed_placement
-    estimate_parasitics -placement
-    foreach branch $branches {
-        lassign $branch stage nearest pin target
-        set input [$stage findITerm A]
-        set branch_delay [expr {[pin_latency $pin slow] - [pin_latency [driver_pin [$input getNet]] slow]}]
-        set chosen {}
-        foreach depth [lsort -integer [dict keys $nearest]] {
-            set net [lindex [dict get $nearest $depth] 0]
-            if {$chosen eq {} || [pin_latency [driver_pin $net] slow] + $branch_delay <= $target} {
-                set chosen $net
-            }
-        }
-        $input disconnect
-        $input connect $chosen
-    }
-    set misses [dict create]
-    foreach master {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
-        foreach branch $branches {
-            [lindex $branch 0] swapMaster [[ord::get_db] findMaster $master]
-        }
-        estimate_parasitics -placement
-        foreach branch $branches {
-            lassign $branch stage nearest pin target
-            dict lappend misses $stage [list $master [expr {abs([pin_latency $pin slow] - $target)}]]
-        }
-    }
-    foreach branch $branches {
-        set stage [lindex $branch 0]
-        $stage swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 1 [dict get $misses $stage]] 0 0]]
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
-
-# A gate is on the trunk's trees when only buffers stand between it and a
-# trunk node. Its registers are found through nested gates too.
-proc on_trunk_tree {pin} {
-    set driver [driver_pin [$pin getNet]]
-    while {$driver ne ""} {
-        set inst [[ord::get_db_block] findInst [file dirname $driver]]
-        if {[string match clk_core_trunk* [$inst getName]]} {
-            return 1
-        }
-        if {![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} {
-            return 0
-        }
-        set driver [driver_pin [[$inst findITerm A] getNet]]
-    }
-    return 0
-}
-
-proc registers_below {net} {
-    set found {}
-    foreach pin [$net getITerms] {
-        if {![$pin isInputSignal]} continue
         set inst [$pin getInst]
-        if {![passes_clock $inst]} {
-            lappend found "[$inst getName]/[[$pin getMTerm] getName]"
-            continue
-        }
+        if {![$pin isInputSignal] || ![regexp {_(buf|inv)_} [[$inst getMaster] getName]]} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend found {*}[registers_below [$output getNet]]
+                lappend found {*}[tree_nets [$output getNet]]
             }
         }
     }
     return $found
 }
 
-# late gates
-lassign [::clock_arrival::measure clk_core] clock pins means
-set latency_of [dict create]
-dict for {pin corners} $pins {
-    dict set latency_of [string map {[ \\[ ] \\]} [sta::get_full_name $pin]] [expr {1e9 * [dict get $corners slow]}]
+set trunk_tree {}
+foreach node $trunk_nodes {
+    lappend trunk_tree {*}[tree_nets [lindex $node 0]]
 }
-set gated [dict create]
-foreach inst [$block getInsts] {
-    if {![string match *slgcp* [[$inst getMaster] getName]] || ![on_trunk_tree [$inst findITerm CLK]]} continue
-    set times {}
-    foreach register [registers_below [[$inst findITerm GCLK] getNet]] {
-        if {[dict exists $latency_of $register]} {
-            lappend times [dict get $latency_of $register]
-            dict unset latency_of $register
-        }
-    }
-    if {[llength $times]} {
-        dict set gated $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
-}
-set free_latency [expr {[tcl::mathop::+ {*}[dict values $latency_of]] / [dict size $latency_of]}]
-set branches {}
-set index 0
-dict for {inst latency} $gated {
-    if {$latency - $free_latency < $late_gate} continue
-    set pin [$inst findITerm CLK]
-    set target [expr {[pin_latency [$inst getName]/CLK slow] - ($latency - $free_latency)}]
-    lappend branches [list {*}[add_branch clk_core_gate$index [list $pin]] [$inst getName]/CLK $target]
-    incr index
-}
-settle_branches $branches
-puts [format "late gates: %d fed from the trunk, towards %.3f ns" [llength $branches] $free_latency]
+set trunk_tree [lsort -unique $trunk_tree]
 
-# early macros
-# A macro on a gated clock goes back on its own net.
-set register_latency [mean_clock_arrival clk_core slow]
 set branches {}
 set index 0
 foreach name [lsort -unique [lmap entry $macro_pins {[[lindex $entry 0] getInst] getName}]] {
     set pins {}
     foreach entry $macro_pins {
-        lassign $entry pin home
+        lassign $entry pin net
         if {[[$pin getInst] getName] eq $name} {
             lappend pins $pin
+            set home $net
         }
     }
-    if {$home ne $core_net} {
-        foreach pin $pins {
-            $pin connect $home
+    lassign [[lindex $pins 0] getAvgXY] found x y
+
+    # Candidates are the nets of the macro's tree whose drivers lie within
+    # reach of it, and for the trunk also the nodes nearest to it, one at
+    # each depth. Each must be able to take another load. The branch starts
+    # on the tap nearest to the macro, or on the gate's own net.
+    if {$home eq $core_net} {
+        set tree $trunk_tree
+        set nearest [dict create]
+        foreach node $trunk_nodes {
+            lassign $node net node_x depth
+            if {[llength [$net getITerms]] < 8 && (![dict exists $nearest $depth] || abs($node_x - $x) < [lindex [dict get $nearest $depth] 1])} {
+                dict set nearest $depth [list $net [expr {abs($node_x - $x)}]]
+            }
         }
-        continue
+        set candidates [lmap {depth node} $nearest {lindex $node 0}]
+        set start [lindex [lsort -integer -index 1 [lmap tap $taps {list [lindex $tap 2] \
+            [expr {abs(([lindex $tap 0] + [lindex $tap 1]) / 2 - $x)}]}]] 0 0]
+    } else {
+        set tree [tree_nets $home]
+        set candidates [list $home]
+        set start $home
     }
-    lappend branches [list {*}[add_branch clk_core_macro$index $pins] $name/A_CLK \
-        [expr {$register_latency - $early_target}]]
+    foreach net $tree {
+        set driver [$block findInst [file dirname [driver_pin $net]]]
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach && [llength [$net getITerms]] < 8} {
+            lappend candidates $net
+        }
+    }
+
+    set stage_y [expr {$y + ($trunk_y > $y ? 15 : -15) * $dbu}]
+    set first [add_buffer clk_core_macro${index}_delay1 sg13g2_buf_2 $x $stage_y $start]
+    set second [add_buffer clk_core_macro${index}_delay2 sg13g2_buf_2 $x $stage_y $first]
+    set output [add_buffer clk_core_macro$index sg13g2_buf_8 $x $stage_y $second]
+    foreach pin $pins {
+        $pin connect $output
+    }
+    lappend branches [list $name/A_CLK [$block findInst clk_core_macro${index}_delay1] \
+        [$block findInst clk_core_macro${index}_delay2] [lsort -unique $candidates]]
     incr index
 }
-settle_branches $branches
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set register_latency [mean_clock_arrival clk_core slow]
+set target [expr {$register_latency - $early_target}]
+
+# The branch's own delay is measured once. Each macro then moves to the
+# candidate that brings it latest while still at or ahead of the target, or
+# to the earliest one. The delay stages trim the rest, one after the other,
+# each of their sizes tried on every branch at once.
+foreach branch $branches {
+    lassign $branch pin first second candidates
+    set input [$first findITerm A]
+    set branch_delay [expr {[pin_latency $pin slow] - [pin_latency [driver_pin [$input getNet]] slow]}]
+    set arrivals [lsort -real -index 1 [lmap net $candidates {list $net [expr {[pin_latency [driver_pin $net] slow] + $branch_delay}]}]]
+    set chosen [lindex $arrivals 0 0]
+    foreach arrival $arrivals {
+        if {[lindex $arrival 1] <= $target} {
+            set chosen [lindex $arrival 0]
+        }
+    }
+    $input disconnect
+    $input connect $chosen
+}
+foreach stage {1 2} {
+    set misses [dict create]
+    foreach master {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+        foreach branch $branches {
+            [lindex $branch $stage] swapMaster [[ord::get_db] findMaster $master]
+        }
+        estimate_parasitics -placement
+        foreach branch $branches {
+            set pin [lindex $branch 0]
+            dict lappend misses $pin [list $master [expr {abs([pin_latency $pin slow] - $target)}]]
+        }
+    }
+    foreach branch $branches {
+        set master [lindex [lsort -real -index 1 [dict get $misses [lindex $branch 0]]] 0 0]
+        [lindex $branch $stage] swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
 
 # timing repair
 # The constraints are read again now that the tree is complete, so that the
@@ -384,6 +320,7 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 
 # record
 set lines {}
@@ -399,7 +336,7 @@ foreach clock {clk_core clk_reg tck} {
     }
 }
 foreach branch $branches {
-    set pin [lindex $branch 2]
+    set pin [lindex $branch 0]
     lappend lines [format "macro clock early %.3f ns slow, %.3f ns fast: %s" \
         [expr {$register_latency - [pin_latency $pin slow]}] \
         [expr {$fast_latency - [pin_latency $pin fast]}] [file dirname $pin]]

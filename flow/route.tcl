@@ -17,9 +17,12 @@ proc routed_overflow {log} {
 }
 
 # global route
+# Overflow that is left after the router's rounds goes on to detailed
+# routing, which reports what it cannot clear as violations.
 pin_access
 utl::teeStringBegin
-global_route -verbose -congestion_report_file $build_dir/reports/route_congestion.rpt
+global_route -verbose -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $build_dir/reports/route_congestion.rpt
 set overflow [routed_overflow [utl::teeStringEnd]]
 estimate_parasitics -global_routing
 
@@ -29,14 +32,14 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
-global_route -end_incremental -verbose
+global_route -end_incremental -allow_congestion -verbose
 set overflow [routed_overflow [utl::teeStringEnd]]
 
 # antennas
@@ -58,8 +61,10 @@ global_connect
 check_placement -verbose
 
 # detailed route
-# The router keeps to the layers of the global route, up to TopMetal1.
-set route_args [list -output_drc $build_dir/reports/route_drc.rpt -verbose 1]
+# The router keeps to the layers of the global route, up to TopMetal1. Its
+# number of search and repair passes can be lowered for a trial route.
+set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
+set route_args [list -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter $iterations]
 detailed_route {*}$route_args
 
 # A diode needs room, so the fill makes way for each round of antenna repair
