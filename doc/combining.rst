@@ -267,7 +267,11 @@ Events and ordering
 
 The combiner handles one event at a time. Bursts wait in a queue of four in ``burst_ready`` order. A
 drop is matched against the descriptors in the cycle after it arrives and waits as a bit for its
-descriptor and position, and waiting drops are handled before waiting bursts. The combiner stops
+descriptor and position, and waiting drops are handled before waiting bursts. A burst taken from the
+queue is matched against the descriptors in the next cycle, and the descriptor that it matched is read
+in the cycle after that, which is where its combining starts. The match is repeated while a descriptor
+write lands or a drop is being matched in its cycle, so that the match and the read see one table. A
+drop taken from its wait reads its descriptor two cycles later in the same way. The combiner stops
 taking final write-back words while four bursts are between write-back and ``ir_done``, so the burst
 queue cannot overflow. The combiner gives ``soft_out`` a record job only when ``soft_out`` has room,
 so a stalled output stream stalls the combiner, the write-back and then the engine links.
@@ -283,7 +287,8 @@ Hazards
    * - A descriptor is written while a burst that matched it is being combined
      - The burst finishes with the fields that it started with and sends its block records. Its
        position is not marked in the new descriptor, and drops waiting for that descriptor are
-       discarded.
+       discarded. So is a drop that has been taken from its wait but has not yet read the
+       descriptor.
    * - Two descriptors name one context
      - Both add into it, one event after the other. Each clears it at its own first event if its new
        bit is set, and each sends a block record at its own close.

@@ -279,34 +279,51 @@ Every multiplication is at most 12 by 12 bits.
 Cycle schedule
 --------------
 
-The RTL follows the schedule below, which ``schedule(mod)`` in the model returns per phase. Counts
-are from dispatch and assume no crossbar contention and a link that is always ready.
+The table gives the schedule of the RTL for an 8PSK burst, from the dispatch cycle to the cycle of the
+last link beat, without crossbar contention and with a link that is always ready. The front end and
+the trellis overlap where the halves meet, and each row ends where the next phase begins on the
+longer of the two paths.
 
-.. table:: Cycle schedule per burst
+.. table:: Cycle schedule of an 8PSK burst
 
    ====================  ======  ==============================================================
    phase                 cycles  work
    ====================  ======  ==============================================================
-   dispatch              4       slot address, first read request
-   estimate              194     per hypothesis, six words (23 to 28) read and 16 samples
-                                 derotated and accumulated into five taps at one tap a cycle
-                                 (3 + 6 + 80 + 4 cycles), then ten squares and the compare
-   prefilter, half 0     144     autocorrelation, Levinson recursion, filter and channel taps,
-                                 constellation table (128), window preload from three words (16)
-   trellis, half 0       1,464   61 steps of 24 cycles
-   traceback, half 0     72      61 reads, soft values straight to the link
-   prefilter, half 1     144     as for half 0
-   trellis, half 1       1,464   61 steps of 24 cycles
-   traceback, half 1     186     61 reads and 58 write-backs, then 58 reads to the link
-   total                 3,672   against the limit of 5,400 cycles for an 8PSK burst
+   dispatch              1       slot address, first read request
+   estimate              370     per hypothesis, 16 samples derotated and accumulated into each
+                                 of five taps (173 and 169 cycles), then five squares and the
+                                 compare (14 cycles)
+   prefilter, half 0     391     autocorrelation, Levinson recursion, filter and channel taps
+   trellis, half 0       1,531   constellation table, window preload and first sample (53),
+                                 61 steps of 24 cycles, final pass for the best state (14)
+   prefilter, half 1     311     the part left when the trellis of half 0 ends, since the front
+                                 end starts 67 cycles earlier and the traceback of half 0
+                                 (64 cycles) runs beside it
+   trellis, half 1       1,528   as for half 0
+   traceback, half 1     187     61 reads and 58 write-backs, then 58 reads to the link
+   total                 4,319   against the limit of 5,400 cycles for an 8PSK burst
    ====================  ======  ==============================================================
+
+The front end issues its products into four register stages: the operands, the carry-save pair of
+the multiplier, the completed pair (or derotated sample) and the sum. A post stage then shifts,
+saturates and writes the sum, so a result is written at the end of the fourth cycle after its
+product issues, and its imaginary part one cycle later. An operation that needs an earlier result
+waits until the datapath is empty. The operand selects are registered, so an operation is held for
+one cycle after the sequencer moves, which costs nothing after a complex product, whose imaginary
+part takes that cycle, and makes each real product take two cycles.
+
+The trellis issues one predecessor state a cycle. A branch reaches its candidate six cycles after
+issue, through the survivor symbols, two partial targets, the target, the error magnitudes and the
+squared distance, and the compare and select takes the seventh cycle. The new metrics of a step are
+written by the end of its cycle 23, and the next step reads its first metric in its cycle 3, so the
+steps follow each other without a gap.
 
 A trellis step of 24 cycles has four branch-metric units, each with two 8 by 8 squarers, so the 64
 8PSK branches take 16 cycles and the add-compare-select, normalization, path-memory write and the next
 prefiltered sample fill the rest. The prefiltered sample takes 36 real products a step, and one new
 sample is derotated (4 products), so two 12 by 12 multipliers are enough within the step. The trellis
-reads one queue word every three steps. GMSK follows the same schedule with 32 branches a step, so the
-burst length is the same.
+reads one queue word every three steps. GMSK follows the same schedule with 32 branches a step. Its
+prefilter copies no taps and its final pass covers 16 states, and the burst takes 4,315 cycles.
 
 Simplifications
 ---------------

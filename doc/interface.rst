@@ -639,11 +639,14 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
      - They are carried out in grant order. A read granted after the write returns the written data.
    * - Descriptor write while a burst that it matches is combined
      - The burst uses the descriptor as the combiner reads it when the burst's combining starts,
-       which is after the burst's write-back. A write that lands before that point governs the
+       which is after the burst's write-back. The combiner reads the descriptor in the cycle after
+       the burst's match and repeats the match when a descriptor write lands in its cycle, so the
+       match and the read see one table. A write that lands before the read governs the
        burst, so a descriptor written before the burst's header beat is sent always does. A write
        that lands later governs only later bursts, and wins over the seen bit and the disarming that
        the burst under way would have set. The burst under way still closes its RLC block and sends
-       its block record under the contents it read.
+       its block record under the contents it read. A dropped burst waiting for the descriptor is
+       discarded by a write that lands before its own read of the descriptor.
    * - Two armed descriptors with the same carrier and timeslot
      - The lowest index wins. The other is left as it is.
    * - Two armed descriptors naming one context

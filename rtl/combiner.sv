@@ -64,6 +64,8 @@ module combiner #(
 
   typedef enum logic [3:0] {
     IDLE,
+    MATCH,
+    LOAD,
     START,
     CLEAR,
     PASS,
@@ -134,6 +136,13 @@ module combiner #(
   logic             pending_any;
   logic [3:0]       pending_index;
   logic [1:0]       pending_position;
+  logic [15:0]      pending_some;
+  logic [3:0]       group_some;
+  logic [3:0]       group_first;
+  logic [15:0]      pending_first;
+  logic [15:0][3:0] position_first;
+  logic [3:0][15:0] index_select;
+  logic [3:1][15:0] position_select;
   logic             drop_take;
   logic             event_take;
 
@@ -142,7 +151,6 @@ module combiner #(
   logic [2:0]  key_timeslot;
   logic        match_hit;
   logic [3:0]  match_index;
-  logic [3:0]  read_index;
   logic [26:9] read_fields;
   logic [3:0]  read_seen;
   logic [1:0]  read_added;
@@ -152,6 +160,9 @@ module combiner #(
   // event under way
   logic        event_burst;
   logic        event_hit;
+  logic [4:0]  event_carrier;
+  logic [2:0]  event_timeslot;
+  logic        match_done;
   logic [3:0]  event_index;
   logic [5:0]  event_slot;
   logic [1:0]  event_position;
@@ -192,6 +203,7 @@ module combiner #(
   logic [1:0]  block_position;
   logic [10:0] position;
   logic        generator_restart;
+  logic        generator_phase;
   logic        generator_unit;
   logic        slot_valid;
   logic [4:0]  slot_number;
@@ -203,6 +215,10 @@ module combiner #(
   logic [1:0]  group_entry;
   logic [6:0]  group_word;
   logic        same_group;
+  logic        gather_valid;
+  logic        gather_open;
+  logic [3:0]  gather_lane;
+  logic [3:0]  gather_value;
   logic [1:0]  free_entry;
   logic        any_free;
   logic [8:0]  slot_base;
@@ -275,7 +291,7 @@ module combiner #(
     .key_timeslot    (key_timeslot),
     .match_hit       (match_hit),
     .match_index     (match_index),
-    .read_index      (read_index),
+    .read_index      (event_index),
     .read_fields     (read_fields),
     .read_seen       (read_seen),
     .read_added      (read_added),
@@ -290,6 +306,7 @@ module combiner #(
     .rst_n      (rst_n),
     .mcs        (event_mcs),
     .restart    (generator_restart),
+    .unit_phase (generator_phase),
     .unit_step  (generator_unit),
     .value_step (walk_step),
     .position   (position)
@@ -396,8 +413,8 @@ module combiner #(
   end
 
   // drops are matched the cycle after they arrive and wait as one bit per descriptor and position
-  assign key_carrier  = drop_held ? drop_held_carrier : fifo_head[11:7];
-  assign key_timeslot = drop_held ? drop_held_timeslot : fifo_head[6:4];
+  assign key_carrier  = drop_held ? drop_held_carrier : event_carrier;
+  assign key_timeslot = drop_held ? drop_held_timeslot : event_timeslot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -413,26 +430,43 @@ module combiner #(
     end
   end
 
+  // lowest waiting drop
+  // the choice is made one-hot, first among four groups of four descriptors and then within the group,
+  // so that no priority chain runs over all 16 descriptors.
   always_comb begin
-    pending_any      = 1'b0;
-    pending_index    = '0;
-    pending_position = '0;
-    for (int d = 15; d >= 0; d--) begin
-      if (|pending[d]) begin
-        pending_any   = 1'b1;
-        pending_index = d[3:0];
+    for (int d = 0; d < 16; d++) begin
+      pending_some[d] = |pending[d];
+      for (int p = 0; p < 4; p++) begin
+        position_first[d][p] = pending[d][p] && !(|(pending[d] & ((4'd1 << p) - 4'd1)));
       end
     end
-    for (int p = 3; p >= 0; p--) begin
-      if (pending[pending_index][p]) begin
-        pending_position = p[1:0];
+    for (int g = 0; g < 4; g++) begin
+      group_some[g] = |pending_some[4 * g +: 4];
+    end
+    for (int g = 0; g < 4; g++) begin
+      group_first[g] = group_some[g] && !(|(group_some & ((4'd1 << g) - 4'd1)));
+      for (int k = 0; k < 4; k++) begin
+        pending_first[4 * g + k] = group_first[g] && pending_some[4 * g + k]
+                                && !(|(pending_some[4 * g +: 4] & ((4'd1 << k) - 4'd1)));
       end
     end
+    for (int b = 0; b < 4; b++) begin
+      for (int d = 0; d < 16; d++) begin
+        index_select[b][d] = pending_first[d] && d[b];
+      end
+      pending_index[b] = |index_select[b];
+    end
+    for (int p = 1; p < 4; p++) begin
+      for (int d = 0; d < 16; d++) begin
+        position_select[p][d] = pending_first[d] && position_first[d][p];
+      end
+    end
+    pending_any      = |group_some;
+    pending_position = {|position_select[3] || |position_select[2], |position_select[3] || |position_select[1]};
   end
 
   assign drop_take  = state == IDLE && pending_any;
   assign event_take = drop_take || burst_take;
-  assign read_index = pending_any ? pending_index : match_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -444,7 +478,7 @@ module combiner #(
             pending[d][p] <= 1'b0;
           end else if (drop_held && match_hit && match_index == d[3:0] && drop_held_position == p[1:0]) begin
             pending[d][p] <= 1'b1;
-          end else if (drop_take && pending_index == d[3:0] && pending_position == p[1:0]) begin
+          end else if (drop_take && pending_first[d] && position_first[d][p]) begin
             pending[d][p] <= 1'b0;
           end
         end
@@ -456,12 +490,46 @@ module combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_burst    <= 1'b0;
-      event_hit      <= 1'b0;
-      event_index    <= '0;
       event_slot     <= '0;
+      event_carrier  <= '0;
+      event_timeslot <= '0;
       event_position <= '0;
       event_mod      <= 1'b0;
       event_late     <= 1'b0;
+    end else if (event_take) begin
+      event_burst    <= !drop_take;
+      event_slot     <= fifo_head[17:12];
+      event_carrier  <= fifo_head[11:7];
+      event_timeslot <= fifo_head[6:4];
+      event_position <= drop_take ? pending_position : fifo_head[3:2];
+      event_mod      <= fifo_head[1];
+      event_late     <= fifo_head[0];
+    end
+  end
+
+  // match, one cycle after the take
+  // a burst matches again while a held drop uses the match or a descriptor write lands, so that the
+  // match and the field read see one table. A drop whose descriptor is written before the read is discarded.
+  assign match_done = !event_burst || (!drop_held && !desc_we);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_hit   <= 1'b0;
+      event_index <= '0;
+    end else if (event_take) begin
+      event_hit   <= drop_take && !(desc_we && desc_index == pending_index);
+      event_index <= pending_index;
+    end else if (state == MATCH && event_burst && match_done) begin
+      event_hit   <= match_hit;
+      event_index <= match_index;
+    end else if (state == MATCH && !event_burst && desc_we && desc_index == event_index) begin
+      event_hit <= 1'b0;
+    end
+  end
+
+  // descriptor fields, where combining starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       event_mcs      <= 4'd9;
       event_scheme0  <= '0;
       event_scheme1  <= '0;
@@ -472,14 +540,7 @@ module combiner #(
       event_seen     <= '0;
       event_added    <= '0;
       rewritten      <= 1'b0;
-    end else if (event_take) begin
-      event_burst    <= !drop_take;
-      event_hit      <= drop_take || match_hit;
-      event_index    <= read_index;
-      event_slot     <= fifo_head[17:12];
-      event_position <= drop_take ? pending_position : fifo_head[3:2];
-      event_mod      <= fifo_head[1];
-      event_late     <= fifo_head[0];
+    end else if (state == LOAD) begin
       event_mcs      <= read_fields[12:9];
       event_scheme0  <= read_fields[14:13];
       event_scheme1  <= read_fields[16:15];
@@ -489,7 +550,7 @@ module combiner #(
       event_new1     <= read_fields[26];
       event_seen     <= read_seen;
       event_added    <= read_added;
-      rewritten      <= desc_we && desc_index == read_index;
+      rewritten      <= desc_we && desc_index == event_index;
     end else if (desc_we && desc_index == event_index) begin
       rewritten <= 1'b1;
     end
@@ -534,8 +595,16 @@ module combiner #(
       case (state)
         IDLE: begin
           if (event_take) begin
-            state <= START;
+            state <= MATCH;
           end
+        end
+        MATCH: begin
+          if (match_done) begin
+            state <= LOAD;
+          end
+        end
+        LOAD: begin
+          state <= START;
         end
         START: begin
           clear_block <= !clear_blocks[0];
@@ -687,7 +756,8 @@ module combiner #(
   end
 
   assign generator_restart = state == PASS;
-  assign generator_unit    = state == INIT && init_count != 4'd0;
+  assign generator_phase   = state == INIT;
+  assign generator_unit    = generator_phase && init_count != 4'd0;
 
   // slot words
   always_comb begin
@@ -799,17 +869,33 @@ module combiner #(
     end
   end
 
+  // a gathered value reaches its entry a cycle after the step, through group_entry and group_word,
+  // which then name the step's group. The entry is read no earlier than the cycle after that.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gather_valid <= 1'b0;
+    end else begin
+      gather_valid <= walk_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gather_open  <= !same_group;
+    gather_lane  <= position[3:0];
+    gather_value <= soft_value;
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (walk_step && !same_group && free_entry == e[1:0]) begin
-        entry_address[e] <= {1'b1, pass_context[1:0], context_start(pass_context[3:2]) + {2'd0, position[10:4]}};
-        entry_data[e]    <= {60'd0, soft_value} << (4 * position[3:0]);
-      end else if (walk_step && same_group && group_entry == e[1:0]) begin
+      if (gather_valid && gather_open && group_entry == e[1:0]) begin
+        entry_address[e] <= {1'b1, pass_context[1:0], context_start(pass_context[3:2]) + {2'd0, group_word}};
+        entry_data[e]    <= {60'd0, gather_value} << (4 * gather_lane);
+      end else if (gather_valid && group_entry == e[1:0]) begin
         // lanes are decoded one by one. A variable part-select write becomes a negative-offset
         // select in the Yosys output, and Verilator evaluates that select wrongly.
         for (int k = 0; k < 16; k++) begin
-          if (position[3:0] == k[3:0]) begin
-            entry_data[e][4 * k +: 4] <= soft_value;
+          if (gather_lane == k[3:0]) begin
+            entry_data[e][4 * k +: 4] <= gather_value;
           end
         end
       end else if (xbar_rsp_valid && response_tag == e[1:0] + 2'd1) begin

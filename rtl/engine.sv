@@ -80,6 +80,7 @@ module engine (
   // sequencer state
   state_t      state;
   logic        fresh;
+  logic        settled;
   logic        hypothesis;
   logic        half;
   logic        trellis_half;
@@ -147,6 +148,19 @@ module engine (
   logic        b_reflection;
   logic        b_reciprocal;
   logic        b_unit;
+  logic        a_sample_q;
+  logic [4:0]  a_taps_q;
+  logic        a_window_q;
+  logic [3:0]  a_coefficient_q;
+  logic        a_u_q;
+  logic        a_unit_q;
+  logic        b_phasor_q;
+  logic        b_copy_q;
+  logic        b_window_q;
+  logic        b_filter_q;
+  logic        b_reflection_q;
+  logic        b_reciprocal_q;
+  logic        b_unit_q;
   logic        to_taps;
   logic        to_window;
   logic        to_filter;
@@ -498,10 +512,34 @@ module engine (
     endcase
   end
 
+  // operand sources, decoded a cycle ahead
+  // an operation is held for one cycle whenever the sequencer has moved, so that its operand selects
+  // come straight from registers. A complex operation loses nothing, since the cycle after its issue
+  // carries its imaginary part.
+  always_ff @(posedge gated_clk) begin
+    a_sample_q <= a_sample;
+    for (int k = 0; k < 5; k++) begin
+      a_taps_q[k] <= a_taps && a_index == k[2:0];
+    end
+    a_window_q <= a_window;
+    for (int k = 0; k < 4; k++) begin
+      a_coefficient_q[k] <= a_coefficient && a_index[1:0] == k[1:0];
+    end
+    a_u_q <= a_u;
+    a_unit_q <= a_unit;
+    b_phasor_q <= b_phasor;
+    b_copy_q <= b_copy;
+    b_window_q <= b_window;
+    b_filter_q <= b_filter;
+    b_reflection_q <= b_reflection;
+    b_reciprocal_q <= b_reciprocal;
+    b_unit_q <= b_unit;
+  end
+
   assign wait_empty = needs_empty && fresh && busy;
-  assign block = operand_hold || wait_empty || (demand && !have_word)
-                 || ((a_window || b_window) && window_debt != 3'd0)
-                 || (b_filter && filter_debt != 4'd0)
+  assign block = operand_hold || !settled || wait_empty || (demand && !have_word)
+                 || ((a_window_q || b_window_q) && window_debt != 3'd0)
+                 || (b_filter_q && filter_debt != 4'd0)
                  || (state == FILTER && filter_debt != 4'd0)
                  || (state == NUMERATOR && fresh)
                  || (state == STEP && inner == 4'd1 && window_busy)
@@ -509,9 +547,9 @@ module engine (
   assign go = want && !block;
 
   // ring rotations, on a read or to return to the first entry of the next loop
-  assign window_rotate = (go && (a_window || b_window)) || window_debt != 3'd0;
+  assign window_rotate = (go && (a_window_q || b_window_q)) || window_debt != 3'd0;
   assign window_short = state != STEP;
-  assign filter_rotate = (go && b_filter) || filter_debt != 4'd0;
+  assign filter_rotate = (go && b_filter_q) || filter_debt != 4'd0;
   assign filter_short = !(state == NUMERATOR || state == REFLECTION || state == ERROR || state == UPDATE || state == STEP);
 
   // sample reads, with the next beat asked for ahead of use
@@ -533,6 +571,7 @@ module engine (
     if (!rst_n) begin
       state <= IDLE;
       fresh <= 1'b0;
+      settled <= 1'b0;
       hypothesis <= 1'b0;
       half <= 1'b0;
       trellis_half <= 1'b0;
@@ -551,6 +590,7 @@ module engine (
     end else begin
       half_start <= 1'b0;
       burst_start <= 1'b0;
+      settled <= !go;
       if (half_done) begin
         trellis_done <= 1'b1;
       end else if (half_start) begin
@@ -595,6 +635,7 @@ module engine (
         IDLE: begin
           if (dispatch_valid) begin
             state <= ESTIMATE;
+            settled <= 1'b0;
             tsc <= dispatch_tsc;
             burst_start <= 1'b1;
             hypothesis <= 1'b0;
@@ -639,6 +680,7 @@ module engine (
           if (!wait_empty && !mod) begin
             state <= RANGE;
             fresh <= 1'b1;
+            settled <= 1'b0;
           end
           if (go) begin
             outer <= outer + 4'd1;
@@ -690,6 +732,7 @@ module engine (
         NUMERATOR: begin
           if (!wait_empty && error_zero) begin
             state <= FILTER_RANGE;
+            settled <= 1'b0;
             fresh <= 1'b1;
             outer <= 4'd0;
             inner <= 4'd0;
@@ -770,11 +813,13 @@ module engine (
         CHANNEL_WAIT: begin
           if (!wait_empty && (!half || trellis_done)) begin
             state <= CHANNEL;
+            settled <= 1'b0;
           end
         end
         START: begin
           if (!wait_empty) begin
             state <= PRELOAD;
+            settled <= 1'b0;
             half_start <= 1'b1;
             trellis_half <= half;
             inner <= 4'd0;
@@ -807,10 +852,12 @@ module engine (
         FINISH: begin
           if (trellis_done) begin
             state <= IDLE;
+            settled <= 1'b0;
           end
         end
         default: begin
           state <= IDLE;
+          settled <= 1'b0;
         end
       endcase
     end
@@ -846,20 +893,19 @@ module engine (
     .op_negate          (op_negate),
     .op_estimate        (op_estimate),
     .op_window          (op_window),
-    .a_sample           (a_sample),
-    .a_taps             (a_taps),
-    .a_window           (a_window),
-    .a_coefficient      (a_coefficient),
-    .a_u                (a_u),
-    .a_unit             (a_unit),
-    .a_index            (a_index),
-    .b_phasor           (b_phasor),
-    .b_copy             (b_copy),
-    .b_window           (b_window),
-    .b_filter           (b_filter),
-    .b_reflection       (b_reflection),
-    .b_reciprocal       (b_reciprocal),
-    .b_unit             (b_unit),
+    .a_sample           (a_sample_q),
+    .a_taps             (a_taps_q),
+    .a_window           (a_window_q),
+    .a_coefficient      (a_coefficient_q),
+    .a_u                (a_u_q),
+    .a_unit             (a_unit_q),
+    .b_phasor           (b_phasor_q),
+    .b_copy             (b_copy_q),
+    .b_window           (b_window_q),
+    .b_filter           (b_filter_q),
+    .b_reflection       (b_reflection_q),
+    .b_reciprocal       (b_reciprocal_q),
+    .b_unit             (b_unit_q),
     .word               (word),
     .sample_position    (position),
     .sample_zero        (sample_zero),

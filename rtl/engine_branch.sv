@@ -26,6 +26,7 @@ module engine_branch (
   logic signed [11:0] error_im;
   logic [7:0]         magnitude_re;
   logic [7:0]         magnitude_im;
+  logic [14:0]        distance;
   logic [16:0]        sum;
   logic [15:0]        candidate;
 
@@ -50,8 +51,12 @@ module engine_branch (
     magnitude_im <= metric_only ? 8'd0 : magnitude(error_im);
   end
 
-  // path metric plus the squared distance, saturating, in one adder tree
-  assign sum = 17'((square(magnitude_re) + square(magnitude_im) + {1'b0, metric, 2'b00}) >> 2);
+  // squared distance, then the path metric added, saturating
+  always_ff @(posedge clk) begin
+    distance <= 15'((square(magnitude_re) + square(magnitude_im)) >> 2);
+  end
+
+  assign sum = {1'b0, metric} + {2'b00, distance};
 
   always_ff @(posedge clk) begin
     candidate <= sum[16] ? 16'hFFFF : sum[15:0];

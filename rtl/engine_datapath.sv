@@ -13,12 +13,11 @@ module engine_datapath (
   input  logic                    op_window,
 
   input  logic                    a_sample,
-  input  logic                    a_taps,
+  input  logic [4:0]              a_taps,
   input  logic                    a_window,
-  input  logic                    a_coefficient,
+  input  logic [3:0]              a_coefficient,
   input  logic                    a_u,
   input  logic                    a_unit,
-  input  logic [2:0]              a_index,
   input  logic                    b_phasor,
   input  logic                    b_copy,
   input  logic                    b_window,
@@ -95,7 +94,8 @@ module engine_datapath (
   localparam int TARGET   = 5;
   localparam int SHIFT    = 9;
   localparam int INDEX    = 12;
-  localparam int WIDTH    = 15;
+  localparam int REAL     = 15;
+  localparam int WIDTH    = 16;
 
   localparam logic [3:0] T_NONE        = 4'd0;
   localparam logic [3:0] T_TAPS        = 4'd1;
@@ -157,9 +157,11 @@ module engine_datapath (
   logic               valid1;
   logic               valid2;
   logic               valid3;
+  logic               valid4;
   logic               imaginary1;
   logic               imaginary2;
   logic               imaginary3;
+  logic               imaginary4;
   logic               real1;
   logic               conjugate1;
   logic               swap1;
@@ -169,6 +171,7 @@ module engine_datapath (
   logic [WIDTH-1:0]   control1;
   logic [WIDTH-1:0]   control2;
   logic [WIDTH-1:0]   control3;
+  logic [WIDTH-1:0]   control4;
   logic signed [11:0] operand_a0;
   logic signed [11:0] operand_a1;
   logic signed [11:0] operand_b0;
@@ -176,20 +179,24 @@ module engine_datapath (
   logic [24:0]        pair_sum;
   logic [24:0]        pair_carry;
   logic signed [24:0] pair;
-  logic signed [26:0] accumulator_re;
-  logic signed [26:0] accumulator_im;
+  logic [24:0]        addend;
+  logic               addend_carry;
+  logic               base_new;
+  logic               base_old;
+  logic               base_energy;
+  logic signed [26:0] accumulator_new;
+  logic signed [26:0] accumulator_old;
 
   // post stage and hand-over
   logic               post_write;
   logic [3:0]         post_target;
   logic [2:0]         post_index;
-  logic signed [26:0] post_source;
   logic [4:0]         post_amount;
   logic signed [26:0] post_shifted;
   logic signed [11:0] post_saturated;
   logic signed [10:0] post_sample;
-  logic signed [12:0] post_error_step;
   logic [13:0]        post_error_sum;
+  logic [11:0]        post_error_update;
   logic [11:0]        post_error_start;
   logic [4:0]         post_range;
   logic               energy_greater;
@@ -201,23 +208,43 @@ module engine_datapath (
   logic signed [11:0] select_a_im;
   logic signed [11:0] select_b_re;
   logic signed [11:0] select_b_im;
+  logic signed [11:0] chosen_tap_re;
+  logic signed [11:0] chosen_tap_im;
+  logic signed [11:0] chosen_coefficient_re;
+  logic signed [11:0] chosen_coefficient_im;
   logic [3:0]         target;
   logic [2:0]         shift_kind;
 
   assign sample_i = sample_zero ? 10'sd0 : $signed(word[20 * sample_position +: 10]);
   assign sample_q = sample_zero ? 10'sd0 : $signed(word[20 * sample_position + 10 +: 10]);
 
-  assign select_a_re = ({12{a_sample}}      & 12'(sample_i))
-                     | ({12{a_taps}}        & taps_re[a_index])
-                     | ({12{a_window}}      & window_re[0])
-                     | ({12{a_coefficient}} & coefficient_re[a_index[1:0]])
-                     | ({12{a_u}}           & u_re)
-                     | ({12{a_unit}}        & 12'sd512);
-  assign select_a_im = ({12{a_sample}}      & 12'(sample_q))
-                     | ({12{a_taps}}        & taps_im[a_index])
-                     | ({12{a_window}}      & window_im[0])
-                     | ({12{a_coefficient}} & coefficient_im[a_index[1:0]])
-                     | ({12{a_u}}           & u_im);
+  // taps and coefficients by one-hot selects
+  always_comb begin
+    chosen_tap_re = '0;
+    chosen_tap_im = '0;
+    for (int k = 0; k < 5; k++) begin
+      chosen_tap_re = chosen_tap_re | ({12{a_taps[k]}} & taps_re[k]);
+      chosen_tap_im = chosen_tap_im | ({12{a_taps[k]}} & taps_im[k]);
+    end
+    chosen_coefficient_re = '0;
+    chosen_coefficient_im = '0;
+    for (int k = 0; k < 4; k++) begin
+      chosen_coefficient_re = chosen_coefficient_re | ({12{a_coefficient[k]}} & coefficient_re[k]);
+      chosen_coefficient_im = chosen_coefficient_im | ({12{a_coefficient[k]}} & coefficient_im[k]);
+    end
+  end
+
+  assign select_a_re = ({12{a_sample}} & 12'(sample_i))
+                     | chosen_tap_re
+                     | ({12{a_window}} & window_re[0])
+                     | chosen_coefficient_re
+                     | ({12{a_u}}      & u_re)
+                     | ({12{a_unit}}   & 12'sd512);
+  assign select_a_im = ({12{a_sample}} & 12'(sample_q))
+                     | chosen_tap_im
+                     | ({12{a_window}} & window_im[0])
+                     | chosen_coefficient_im
+                     | ({12{a_u}}      & u_im);
   assign select_b_re = ({12{b_phasor}}      & 12'(COSINE[phase]))
                      | ({12{b_copy}}        & select_a_re)
                      | ({12{b_window}}      & window_re[0])
@@ -303,6 +330,7 @@ module engine_datapath (
     control[TARGET +: 4] = target;
     control[SHIFT +: 3] = shift_kind;
     control[INDEX +: 3] = target_index;
+    control[REAL] = op_real;
   end
 
   // stage valids
@@ -311,10 +339,12 @@ module engine_datapath (
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
+      valid4 <= 1'b0;
       imaginary1 <= 1'b0;
     end else begin
       valid2 <= valid1;
       valid3 <= valid2;
+      valid4 <= valid3;
       if (op_valid) begin
         valid1 <= 1'b1;
         imaginary1 <= 1'b0;
@@ -329,12 +359,19 @@ module engine_datapath (
   end
 
   assign operand_hold = valid1 && !imaginary1 && !real1;
-  assign busy = valid1 || valid2 || valid3;
+  assign busy = valid1 || valid2 || valid3 || valid4;
   assign window_busy = (valid1 && control1[WINDOW]) || (valid2 && control2[WINDOW]);
 
   // operands, the imaginary cycle swaps the a operands
+  // the operands load in every cycle that holds nothing and valid1 marks an issue, which keeps the
+  // widely spread issue decision off the operand paths.
   always_ff @(posedge clk) begin
-    if (op_valid) begin
+    if (operand_hold) begin
+      operand_a0 <= operand_a1;
+      operand_a1 <= operand_a0;
+      negate0 <= swap1;
+      negate1 <= conjugate1;
+    end else begin
       operand_a0 <= select_a_re;
       operand_a1 <= select_a_im;
       operand_b0 <= select_b_re;
@@ -345,11 +382,6 @@ module engine_datapath (
       negate0 <= 1'b0;
       negate1 <= !(op_conjugate || op_swap);
       control1 <= control;
-    end else if (operand_hold) begin
-      operand_a0 <= operand_a1;
-      operand_a1 <= operand_a0;
-      negate0 <= swap1;
-      negate1 <= conjugate1;
     end
   end
 
@@ -377,56 +409,65 @@ module engine_datapath (
 
   assign pair = $signed(pair_sum + pair_carry);
 
-  // accumulate
+  // addend, a derotated sample (negated for a training bit of 1) or the product pair
   logic signed [10:0] derotated;
-  logic signed [26:0] accumulator_base;
-  logic signed [26:0] addend;
   logic               subtract;
 
   assign derotated = pair[18:8];
-  assign accumulator_base = control2[FIRST] ? 27'sd0 : (imaginary2 ? accumulator_im : accumulator_re);
   assign subtract = control2[ESTIMATE] && control2[NEGATE];
-  assign addend = control2[ESTIMATE] ? 27'(derotated) : 27'(pair);
+
+  // sum to add to, chosen a stage ahead
+  // the post stage reads the newest sum alone. A complex group alternates real and imaginary parts and
+  // so adds to the sum before the newest, and a real group adds to the newest. The scale and the start
+  // of the prediction error take the estimate energy, which enters as the sum that a zero product is
+  // added to.
+  logic energy_source;
+
+  assign energy_source = control2[TARGET +: 4] == T_ERROR_START || control2[TARGET +: 4] == T_SCALE;
 
   always_ff @(posedge clk) begin
-    if (valid2 && !control2[WINDOW]) begin
-      if (imaginary2) begin
-        accumulator_im <= accumulator_base + (addend ^ {27{subtract}}) + 27'(subtract);
-      end else begin
-        accumulator_re <= accumulator_base + (addend ^ {27{subtract}}) + 27'(subtract);
-      end
-    end
+    addend <= (control2[ESTIMATE] ? 25'(derotated) : pair) ^ {25{subtract}};
+    addend_carry <= subtract;
+    base_new <= !control2[FIRST] && control2[REAL] && !energy_source;
+    base_old <= !control2[FIRST] && !control2[REAL];
+    base_energy <= energy_source;
     imaginary3 <= imaginary2;
     control3 <= control2;
   end
 
-  // post stage
-  assign post_write = valid3 && control3[LAST];
-  assign post_target = control3[TARGET +: 4];
-  assign post_index = control3[INDEX +: 3];
+  // accumulate
+  logic signed [26:0] accumulator_base;
 
-  always_comb begin
-    if (post_target == T_ERROR_START || post_target == T_SCALE) begin
-      post_source = 27'({1'b0, energy});
-    end else if (imaginary3) begin
-      post_source = accumulator_im;
-    end else begin
-      post_source = accumulator_re;
+  assign accumulator_base = ({27{base_new}} & accumulator_new)
+                          | ({27{base_old}} & accumulator_old)
+                          | ({27{base_energy}} & 27'({1'b0, energy}));
+
+  always_ff @(posedge clk) begin
+    if (valid3 && !control3[WINDOW]) begin
+      accumulator_new <= accumulator_base + 27'($signed(addend)) + 27'(addend_carry);
+      accumulator_old <= accumulator_new;
     end
+    imaginary4 <= imaginary3;
+    control4 <= control3;
   end
 
-  always_comb begin
+  // shift of the post stage, chosen a cycle ahead
+  always_ff @(posedge clk) begin
     case (control3[SHIFT +: 3])
-      S_NINE:       post_amount = 5'd9;
-      S_RECIPROCAL: post_amount = 5'(inverse_bits) + 5'd1;
-      S_FILTER:     post_amount = 5'(filter_shift);
-      S_CHANNEL:    post_amount = channel_shift + 5'd1;
-      S_SAMPLE:     post_amount = channel_shift;
-      default:      post_amount = 5'd3;
+      S_NINE:       post_amount <= 5'd9;
+      S_RECIPROCAL: post_amount <= 5'(inverse_bits) + 5'd1;
+      S_FILTER:     post_amount <= 5'(filter_shift);
+      S_CHANNEL:    post_amount <= channel_shift + 5'd1;
+      S_SAMPLE:     post_amount <= channel_shift;
+      default:      post_amount <= 5'd3;
     endcase
   end
 
-  assign post_shifted = post_source >>> post_amount;
+  // post stage
+  assign post_write = valid4 && control4[LAST];
+  assign post_target = control4[TARGET +: 4];
+  assign post_index = control4[INDEX +: 3];
+  assign post_shifted = accumulator_new >>> post_amount;
 
   // saturation from the bits above each width
   always_comb begin
@@ -446,28 +487,32 @@ module engine_datapath (
     end
   end
 
-  // the error update always shifts by nine and bypasses the shifter, and its step
-  // saturates to 13 bits, which keeps the sign of any sum below 1
+  // the error update always shifts by nine and bypasses the shifter. Its step saturates to 13 bits,
+  // and the saturated steps are settled beside the addition, since -4096 always leaves 1 and 4095
+  // leaves the error less one in 12 bits.
+  assign post_error_sum = 14'(error) + 14'($signed(accumulator_new[21:9]));
+
   always_comb begin
-    if (accumulator_re[26] && !(&accumulator_re[25:21])) begin
-      post_error_step = -13'sd4096;
-    end else if (!accumulator_re[26] && (|accumulator_re[25:21])) begin
-      post_error_step = 13'sd4095;
+    if (accumulator_new[26] && !(&accumulator_new[25:21])) begin
+      post_error_update = 12'd1;
+    end else if (!accumulator_new[26] && (|accumulator_new[25:21])) begin
+      post_error_update = error - 12'd1;
+    end else if ($signed(post_error_sum) < 14'sd1) begin
+      post_error_update = 12'd1;
     end else begin
-      post_error_step = accumulator_re[21:9];
+      post_error_update = post_error_sum[11:0];
     end
   end
 
-  assign post_error_sum = 14'(error) + 14'(post_error_step);
   assign post_error_start = 12'(post_shifted[10:0]) + 12'(post_shifted[10:4]);
 
-  assign post_range = significant_bits(post_source);
-  assign energy_greater = accumulator_re > 27'($signed({1'b0, energy}));
+  assign post_range = significant_bits(accumulator_new);
+  assign energy_greater = accumulator_new > 27'($signed({1'b0, energy}));
 
   // tap store, written in order
   always_ff @(posedge clk) begin
     if (post_write && post_target == T_TAPS) begin
-      if (imaginary3) begin
+      if (imaginary4) begin
         for (int i = 0; i < 4; i++) begin
           taps_im[i] <= taps_im[i+1];
         end
@@ -490,8 +535,8 @@ module engine_datapath (
 
   assign window_shift_re = valid2 && control2[WINDOW] && !imaginary2;
   assign window_shift_im = valid2 && control2[WINDOW] && imaginary2;
-  assign window_post_re = post_write && post_target == T_WINDOW && !imaginary3;
-  assign window_post_im = post_write && post_target == T_WINDOW && imaginary3;
+  assign window_post_re = post_write && post_target == T_WINDOW && !imaginary4;
+  assign window_post_im = post_write && post_target == T_WINDOW && imaginary4;
 
   always_ff @(posedge clk) begin
     if (window_shift_re || window_post_re || window_rotate) begin
@@ -536,8 +581,8 @@ module engine_datapath (
   logic filter_post_re;
   logic filter_post_im;
 
-  assign filter_post_re = post_write && post_target == T_FILTER && !imaginary3;
-  assign filter_post_im = post_write && post_target == T_FILTER && imaginary3;
+  assign filter_post_re = post_write && post_target == T_FILTER && !imaginary4;
+  assign filter_post_im = post_write && post_target == T_FILTER && imaginary4;
 
   always_ff @(posedge clk) begin
     if (filter_post_re || filter_rotate) begin
@@ -576,21 +621,21 @@ module engine_datapath (
 
   always_ff @(posedge clk) begin
     if (coefficient_write) begin
-      if (imaginary3) begin
+      if (imaginary4) begin
         coefficient_im[post_index[1:0]] <= post_saturated;
       end else begin
         coefficient_re[post_index[1:0]] <= post_saturated;
       end
     end
     if (post_write && post_target == T_REFLECTION) begin
-      if (imaginary3) begin
+      if (imaginary4) begin
         reflection_im <= post_saturated;
       end else begin
         reflection_re <= post_saturated;
       end
     end
     if (u_write) begin
-      if (imaginary3) begin
+      if (imaginary4) begin
         u_im <= post_saturated;
       end else begin
         u_re <= post_saturated;
@@ -599,11 +644,7 @@ module engine_datapath (
     if (post_write && post_target == T_ERROR_START) begin
       error <= post_error_start;
     end else if (post_write && post_target == T_ERROR) begin
-      if ($signed(post_error_sum) < 14'sd1) begin
-        error <= 12'd1;
-      end else begin
-        error <= post_error_sum[11:0];
-      end
+      error <= post_error_update;
     end
   end
 
@@ -629,7 +670,7 @@ module engine_datapath (
 
   always_ff @(posedge clk) begin
     if (post_write && post_target == T_ENERGY && (!post_index[0] || energy_greater)) begin
-      energy <= accumulator_re[25:0];
+      energy <= accumulator_new[25:0];
     end
   end
 
@@ -678,7 +719,7 @@ module engine_datapath (
   // prefiltered sample, held until the trellis takes it
   always_ff @(posedge clk) begin
     if (post_write && post_target == T_SAMPLE) begin
-      if (imaginary3) begin
+      if (imaginary4) begin
         z_im <= post_sample;
       end else begin
         z_re <= post_sample;
@@ -689,7 +730,7 @@ module engine_datapath (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_valid <= 1'b0;
-    end else if (post_write && post_target == T_SAMPLE && imaginary3) begin
+    end else if (post_write && post_target == T_SAMPLE && imaginary4) begin
       z_valid <= 1'b1;
     end else if (z_ready) begin
       z_valid <= 1'b0;

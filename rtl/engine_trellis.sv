@@ -35,7 +35,7 @@ module engine_trellis (
   output logic               bist_fail
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -105,6 +105,8 @@ module engine_trellis (
   logic               lane_update [4];
   logic               acs_first;
   logic               acs_advance;
+  logic               force_first;
+  logic               force_late;
   logic [15:0]        lane_best [4];
   logic [3:0]         lane_choice [4];
   logic [4:0]         lane_reliability [4];
@@ -163,7 +165,7 @@ module engine_trellis (
       case (phase)
         TABLE: begin
           build <= build + 3'd1;
-          if (build == 3'd4) begin
+          if (build == 3'd5) begin
             phase <= TRELLIS;
           end
         end
@@ -223,10 +225,17 @@ module engine_trellis (
   end
 
   // constellation table, the diagonal products made one tap a cycle
-  assign diagonal_difference = $signed({table_c_re[0][8], table_c_re[0]}) - $signed({table_c_im[0][8], table_c_im[0]});
-  assign diagonal_sum        = $signed({table_c_re[0][8], table_c_re[0]}) + $signed({table_c_im[0][8], table_c_im[0]});
-  assign diagonal_re         = 10'((18'(diagonal_difference) * 18'sd181) >>> 8);
-  assign diagonal_im         = 10'((18'(diagonal_sum) * 18'sd181) >>> 8);
+  // the taps rotate in build cycles 0 to 4, and each sum and difference is registered, so that its
+  // product with 181 enters the diagonal taps one cycle later, in build cycles 1 to 5.
+  always_ff @(posedge clk) begin
+    if (phase == TABLE) begin
+      diagonal_difference <= $signed({table_c_re[0][8], table_c_re[0]}) - $signed({table_c_im[0][8], table_c_im[0]});
+      diagonal_sum        <= $signed({table_c_re[0][8], table_c_re[0]}) + $signed({table_c_im[0][8], table_c_im[0]});
+    end
+  end
+
+  assign diagonal_re = 10'((18'(diagonal_difference) * 18'sd181) >>> 8);
+  assign diagonal_im = 10'((18'(diagonal_sum) * 18'sd181) >>> 8);
 
   always_ff @(posedge clk) begin
     if (half_start) begin
@@ -234,15 +243,22 @@ module engine_trellis (
         table_c_re[j] <= c_re[j];
         table_c_im[j] <= c_im[j];
       end
-    end else if (phase == TABLE) begin
+    end else if (phase == TABLE && build != 3'd5) begin
       for (int j = 0; j < 4; j++) begin
         table_c_re[j] <= table_c_re[j+1];
         table_c_im[j] <= table_c_im[j+1];
-        table_d_re[j] <= table_d_re[j+1];
-        table_d_im[j] <= table_d_im[j+1];
       end
       table_c_re[4] <= table_c_re[0];
       table_c_im[4] <= table_c_im[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == TABLE && build != 3'd0) begin
+      for (int j = 0; j < 4; j++) begin
+        table_d_re[j] <= table_d_re[j+1];
+        table_d_im[j] <= table_d_im[j+1];
+      end
       table_d_re[4] <= diagonal_re;
       table_d_im[4] <= diagonal_im;
     end
@@ -344,14 +360,38 @@ module engine_trellis (
     end
   end
 
-  assign acs_first   = stage_final[5] ? stage_index[5] == 4'd0 : (mod ? stage_index[5][3:1] == 3'd0 : !stage_index[5][0]);
-  assign acs_advance = (stage_valid[5] && mod && !stage_final[5]) || finalize_low || finalize_high;
+  // lane controls, decoded a stage ahead
+  logic finalize_low_ahead;
+  logic finalize_high_ahead;
 
-  always_comb begin
-    lane_update[0] = stage_valid[5];
-    lane_update[1] = stage_valid[5] && !stage_final[5];
-    lane_update[2] = stage_valid[5] && !stage_final[5] && mod;
-    lane_update[3] = stage_valid[5] && !stage_final[5] && mod;
+  assign finalize_low_ahead  = stage_valid[6] && !stage_final[6] && mod && stage_index[6] == 4'd15;
+  assign finalize_high_ahead = stage_valid[7] && !stage_final[7] && mod && stage_index[7] == 4'd15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acs_first     <= 1'b0;
+      acs_advance   <= 1'b0;
+      finalize_gmsk <= 1'b0;
+      finalize_low  <= 1'b0;
+      finalize_high <= 1'b0;
+      force_first   <= 1'b0;
+      force_late    <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        lane_update[k] <= 1'b0;
+      end
+    end else begin
+      acs_first      <= stage_final[5] ? stage_index[5] == 4'd0 : (mod ? stage_index[5][3:1] == 3'd0 : !stage_index[5][0]);
+      acs_advance    <= (stage_valid[5] && mod && !stage_final[5]) || finalize_low_ahead || finalize_high_ahead;
+      lane_update[0] <= stage_valid[5];
+      lane_update[1] <= stage_valid[5] && !stage_final[5];
+      lane_update[2] <= stage_valid[5] && !stage_final[5] && mod;
+      lane_update[3] <= stage_valid[5] && !stage_final[5] && mod;
+      finalize_gmsk  <= stage_valid[6] && !stage_final[6] && !mod && stage_index[6][0];
+      finalize_low   <= finalize_low_ahead;
+      finalize_high  <= finalize_high_ahead;
+      force_first    <= tail && finalize_high_ahead;
+      force_late     <= tail;
+    end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
@@ -377,11 +417,11 @@ module engine_trellis (
   end
 
   // path metrics, normalized on the way out, and the training state alone at the first step
-  // the address is decoded at stage 1 and the file read at stage 2, so that neither shares a cycle with
-  // the subtraction, which is safe since the step holds from stage 1 to stage 3 and every write of the
+  // the address is decoded at stage 2 and the file read at stage 3, so that neither shares a cycle with
+  // the subtraction, which is safe since the step holds from stage 2 to stage 4 and every write of the
   // step before lands by its cycle 23.
-  assign early_state  = predecessor(stage_index[1], stage_final[1], mod);
-  assign select_state = predecessor(stage_index[5], stage_final[5], mod);
+  assign early_state  = predecessor(stage_index[2], stage_final[2], mod);
+  assign select_state = predecessor(stage_index[6], stage_final[6], mod);
 
   always_ff @(posedge clk) begin
     read_address  <= mod ? early_state : rotate(early_state, step[1:0]);
@@ -402,24 +442,19 @@ module engine_trellis (
   end
 
   // new metrics, with the tail forced to the +1 symbol
-  // in 8PSK the units hold states 0 to 3 first and states 4 to 7 one cycle later.
-  assign finalize_gmsk = stage_valid[6] && !stage_final[6] && !mod && stage_index[6][0];
-  assign finalize_low  = stage_valid[6] && !stage_final[6] && mod && stage_index[6] == 4'd15;
-  assign finalize_high = stage_valid[7] && !stage_final[7] && mod && stage_index[7] == 4'd15;
-  assign finalize      = finalize_gmsk || finalize_low || finalize_high;
+  // in 8PSK the units hold states 0 to 3 first and states 4 to 7 one cycle later. Units 2 and 3 are
+  // also forced in a GMSK tail, where nothing reads them.
+  assign finalize = finalize_gmsk || finalize_low || finalize_high;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      if (tail && (mod ? finalize_high || k != 0 : k == 1)) begin
-        lane_metric[k] = 16'hFFFF;
-      end else begin
-        lane_metric[k] = lane_best[k];
-      end
+    lane_metric[0] = force_first ? 16'hFFFF : lane_best[0];
+    for (int k = 1; k < 4; k++) begin
+      lane_metric[k] = force_late ? 16'hFFFF : lane_best[k];
     end
   end
 
   // the gmsk write goes back to the word of the predecessor, one unit a cycle
-  assign write_state   = predecessor(stage_index[7], 1'b0, 1'b0);
+  assign write_state   = predecessor(stage_index[8], 1'b0, 1'b0);
   assign write_address = rotate(write_state, step[1:0]);
 
   always_ff @(posedge clk) begin
@@ -439,8 +474,8 @@ module engine_trellis (
         metric_file[k+4] <= lane_metric[k];
       end
     end
-    if (stage_valid[7] && !stage_final[7] && !mod) begin
-      metric_file[write_address] <= stage_index[7][0] ? held_metric : lane_metric[0];
+    if (stage_valid[8] && !stage_final[8] && !mod) begin
+      metric_file[write_address] <= stage_index[8][0] ? held_metric : lane_metric[0];
     end
   end
 
@@ -479,7 +514,7 @@ module engine_trellis (
     end
     if (finalize_gmsk) begin
       for (int s = 0; s < 16; s++) begin
-        if (s[3:1] == stage_index[6][3:1]) begin
+        if (s[3:1] == stage_index[7][3:1]) begin
           step_word[4*s +: 4] <= {lane_reliability[s%2][2:0], lane_choice[s%2][3]};
         end
       end
@@ -510,7 +545,7 @@ module engine_trellis (
   end
 
   // traceback, soft values and link
-  assign trace_start = stage_valid[6] && stage_final[6] && stage_index[6] == issue_last;
+  assign trace_start = stage_valid[7] && stage_final[7] && stage_index[7] == issue_last;
 
   engine_traceback u_traceback (
     .clk          (clk),

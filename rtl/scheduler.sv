@@ -52,9 +52,9 @@ module scheduler #(
   output logic [NUM_ENGINES-1:0] engine_busy
 );
 
-  localparam int         SLOTS       = 36;
-  localparam logic [5:0] BUBBLE_STEP = 6'd36;
-  localparam logic [5:0] FINAL_STEP  = 6'd37;
+  localparam int         SLOTS      = 36;
+  localparam logic [5:0] BEST_STEP  = 6'd37;
+  localparam logic [5:0] FINAL_STEP = 6'd38;
 
   // slot label: {tsc, burst_pos, timeslot, carrier}
   logic [SLOTS-1:0]       in_use;
@@ -73,7 +73,11 @@ module scheduler #(
   logic [5:0]             free_total;
 
   logic [5:0]             step;
-  logic [5:0]             read_index;
+  logic [5:0]             read_next;
+  logic [SLOTS-1:0]       read_select;
+  logic                   read_queued;
+  logic [20:0]            read_deadline;
+  logic [12:0]            read_label;
   logic                   scan_valid;
   logic                   scan_final;
   logic [5:0]             scan_slot;
@@ -202,27 +206,44 @@ module scheduler #(
     end
   end
 
-  // search for the earliest deadline: one entry a cycle, then a bubble while the last
+  // search for the earliest deadline: one entry a cycle, then two bubbles while the last
   // comparison settles, then the best entry is read again to be dispatched or dropped
-  assign read_index = step >= BUBBLE_STEP ? best_slot : step;
+  // the table is read as an and-or under a one-hot select decoded a cycle ahead, which keeps the read
+  // short. That decode needs the settled best slot, hence the second bubble.
+  assign read_next = step == BEST_STEP ? best_slot : step == FINAL_STEP ? 6'd0 : step + 6'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step       <= '0;
-      scan_valid <= 1'b0;
-      scan_final <= 1'b0;
+      step        <= '0;
+      read_select <= {{(SLOTS - 1){1'b0}}, 1'b1};
+      scan_valid  <= 1'b0;
+      scan_final  <= 1'b0;
     end else begin
-      step       <= step == FINAL_STEP ? 6'd0 : step + 6'd1;
-      scan_valid <= step != BUBBLE_STEP;
+      step <= step == FINAL_STEP ? 6'd0 : step + 6'd1;
+      for (int s = 0; s < SLOTS; s++) begin
+        read_select[s] <= read_next == 6'(s);
+      end
+      scan_valid <= step < 6'(SLOTS) || step == FINAL_STEP;
       scan_final <= step == FINAL_STEP;
     end
   end
 
+  always_comb begin
+    read_queued   = 1'b0;
+    read_deadline = '0;
+    read_label    = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      read_queued   = read_queued || (read_select[s] && queued[s]);
+      read_deadline = read_deadline | ({21{read_select[s]}} & deadline_table[s]);
+      read_label    = read_label | ({13{read_select[s]}} & label_table[s]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    scan_slot     <= read_index;
-    scan_queued   <= queued[read_index];
-    scan_deadline <= deadline_table[read_index];
-    scan_label    <= label_table[read_index];
+    scan_slot     <= step < 6'(SLOTS) ? step : best_slot;
+    scan_queued   <= read_queued;
+    scan_deadline <= read_deadline;
+    scan_label    <= read_label;
   end
 
   // an entry taken out last cycle still reads as queued until the table catches up
