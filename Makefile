@@ -119,8 +119,13 @@ views: gds
 early: place
 	signoff run signoff/eqp.toml --early $(BUILD_DIR)/place.odb
 
-signoff: gds
-	signoff run signoff/eqp.toml
+# The ECO's database and GDS are the ones signed off. Sign-off and the
+# project's checks all run, and the target fails if any of them fails.
+signoff: eco
+	@status=0; \
+	signoff run signoff/eqp.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 # tests and proofs
 # Kit cells and macros are black boxes to the linter, with warnings off
@@ -166,17 +171,17 @@ checks: xcheck formal scan_shift clock_skew power_ratio ir_drop
 xcheck:
 	python3 scripts/xcheck.py
 
-scan_shift: place
+scan_shift: eco
 	python3 scripts/scan_shift.py
 
-clock_skew: cts
+clock_skew: eco
 	timeout 1800 $(OPENROAD) scripts/clock_skew.tcl
 
-power_ratio: place
+power_ratio: eco
 	python3 scripts/activity.py workload power_virus
 	timeout 1800 $(OPENROAD) scripts/power_ratio.tcl
 
-ir_drop: place
+ir_drop: eco
 	python3 scripts/activity.py workload power_virus mbist
 	timeout 3600 $(OPENROAD) scripts/ir_drop.tcl
 

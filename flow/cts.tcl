@@ -12,7 +12,7 @@ set core [$block getCoreArea]
 # buffers. Every net on the way is a clock net, and the registers below are
 # its sinks.
 proc passes_clock {inst} {
-    regexp {_(slgcp|lgcp|mux2|buf|inv)_} [[$inst getMaster] getName]
+    regexp {_(slgcp|lgcp|mux2|buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]
 }
 
 proc clock_nets_below {net} {
@@ -166,6 +166,131 @@ clock_tree_synthesis -clk_nets [join [lmap net $leaf_nets {$net getName}] " "] \
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# clock balance
+# Registers behind the inferred clock gates arrive up to 2 ns later than those
+# on the taps' own trees, since each gate adds its delay and a tree of its own.
+# Early branches get delay cells in front of their clock input, as high in the
+# tree as all of the registers below allow, so that the registers meet near
+# the latest common arrival. Registers left early on a net that also feeds
+# clock cells get a chain of their own that ends in a buffer.
+proc spread {sorted} {
+    set last [expr {[llength $sorted] - 1}]
+    join [lmap share {0 0.01 0.05 0.5 0.95 0.99 1} {format %.3f [lindex $sorted [expr {int($share * $last)}]]}] " "
+}
+
+proc register_latencies {} {
+    lassign [::clock_arrival::measure clk_core] name pins means
+    set latencies [dict create]
+    foreach {pin corners} $pins {
+        dict set latencies [sta::sta_to_db_pin $pin] [expr {1e9 * [dict get $corners slow]}]
+    }
+    return $latencies
+}
+
+proc clock_output {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            return [$pin getNet]
+        }
+    }
+    return ""
+}
+
+# The smallest slack to the target among the registers below a net.
+proc least_deficit {net} {
+    if {[dict exists $::least $net]} {
+        return [dict get $::least $net]
+    }
+    set least Inf
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        if {[passes_clock [$pin getInst]]} {
+            set below [clock_output [$pin getInst]]
+            if {$below ne ""} {
+                set least [expr {min($least, [least_deficit $below])}]
+            }
+        } elseif {[dict exists $::latencies $pin]} {
+            set least [expr {min($least, $::balance_target - [dict get $::latencies $pin])}]
+        }
+    }
+    dict set ::least $net $least
+    return $least
+}
+
+proc delay_chain {source deficit x y} {
+    foreach {master delay} $::balance_cells {
+        while {$deficit >= $delay} {
+            set source [add_buffer clk_core_balance$::balance_index $master $x $y $source]
+            incr ::balance_index
+            set deficit [expr {$deficit - $delay}]
+        }
+    }
+    return $source
+}
+
+proc balance_net {net applied} {
+    set early {}
+    set least Inf
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {[passes_clock $inst]} {
+            set below [clock_output $inst]
+            if {$below eq ""} continue
+            set deficit [expr {[least_deficit $below] - $applied}]
+            if {$deficit >= $::balance_step && $deficit < Inf} {
+                lassign [$inst getLocation] x y
+                $pin disconnect
+                $pin connect [delay_chain $net $deficit $x $y]
+                balance_net $below [expr {$applied + $deficit}]
+            } else {
+                balance_net $below $applied
+            }
+        } elseif {[dict exists $::latencies $pin]} {
+            set deficit [expr {$::balance_target - [dict get $::latencies $pin] - $applied}]
+            if {$deficit >= $::balance_step + 0.15} {
+                lappend early $pin
+                set least [expr {min($least, $deficit)}]
+            }
+        }
+    }
+    if {[llength $early]} {
+        lassign [[[lindex $early 0] getInst] getLocation] x y
+        set chain [delay_chain $net [expr {$least - 0.15}] $x $y]
+        set source [add_buffer clk_core_balance$::balance_index sg13g2_buf_4 $x $y $chain]
+        incr ::balance_index
+        foreach pin $early {
+            $pin disconnect
+            $pin connect $source
+        }
+    }
+}
+
+set balance_cells {
+    sg13g2_dlygate4sd3_1 0.6
+    sg13g2_dlygate4sd2_1 0.3
+    sg13g2_dlygate4sd1_1 0.22
+    sg13g2_buf_1 0.12
+}
+set balance_step 0.3
+set balance_index 0
+foreach round {1 2} {
+    estimate_parasitics -placement
+    set latencies [register_latencies]
+    set sorted [lsort -real [dict values $latencies]]
+    if {$round == 1} {
+        set balance_target [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+    }
+    set least [dict create]
+    set before $balance_index
+    balance_net $core_net 0.0
+    puts [format "balance round %d: registers %s ns, target %.3f ns, %d cells added" $round \
+        [spread $sorted] $balance_target [expr {$balance_index - $before}]]
+    detailed_placement
+}
+estimate_parasitics -placement
+puts "balanced: registers [spread [lsort -real [dict values [register_latencies]]]] ns"
 
 # early macro clocks
 # Each macro's clock pins get a branch of their own: two delay stages and a

@@ -52,10 +52,7 @@ read_extracted_parasitics final
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_stage_report final [list "antenna violations $antennas" "final check problems [llength $problems]"]
-foreach problem $problems {
-    puts "CHECK $problem"
-}
-if {[llength $problems]} {
-    error "[llength $problems] problems in the final database"
-}
+# Problems are recorded and the flow goes on, so that sign-off judges the
+# layout and lists every miss.
+write_stage_report final [concat [list "antenna violations $antennas" "final check problems [llength $problems]"] \
+    [lmap problem $problems {string cat "CHECK " $problem}]]

@@ -10,7 +10,7 @@ set design ""
 if {[info exists ::env(DESIGN_DB)]} {
     set design $::env(DESIGN_DB)
 } else {
-    foreach stage {final route cts} {
+    foreach stage {eco final route cts} {
         if {[file exists $build_dir/$stage.odb]} {
             set design $build_dir/$stage.odb
             break
@@ -18,7 +18,7 @@ if {[info exists ::env(DESIGN_DB)]} {
     }
 }
 if {$design eq "" || ![file exists $design]} {
-    fail "no database with a clock tree ($build_dir/final.odb, route.odb or cts.odb): run make cts first"
+    fail "no database with a clock tree ($build_dir/eco.odb, final.odb, route.odb or cts.odb): run make cts first"
 }
 if {[file extension $design] eq ".def"} {
     read_def $design

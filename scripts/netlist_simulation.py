@@ -6,7 +6,7 @@ import sys
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2")
 SRAM_MODELS = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
 MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]
-STAGES = ["final.odb", "route.odb", "cts.odb", "place.odb"]
+STAGES = ["eco.odb", "final.odb", "route.odb", "cts.odb", "place.odb"]
 THREADS = os.environ.get("THREADS", "4")
 
 

@@ -1,7 +1,7 @@
 [files]
 synth = "build/eqp/synth/eqp.v"
-odb = "build/eqp/final.odb"
-gds = "build/eqp/final.gds"
+odb = "build/eqp/eco.odb"
+gds = "build/eqp/eco.gds"
 
 [[mode]]
 name = "func"
