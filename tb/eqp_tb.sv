@@ -194,9 +194,10 @@ module eqp_tb;
     end
   end
 
-  // intake source
+  // intake source, where indices from BEAT_DEPTH on name beats that the bench makes itself
   int intake_queue [$];
   int intake_pending = 0;
+  logic [79:0] own_beats [$];
 
   // inputs change one drive delay after the edge, so no flop of the design sees them at that edge
   initial begin : intake
@@ -206,7 +207,7 @@ module eqp_tb;
       while (intake_queue.size() == 0)
         @(posedge clk_core);
       index = intake_queue.pop_front();
-      beat = beats[index];
+      beat = index < BEAT_DEPTH ? beats[index] : own_beats[index - BEAT_DEPTH];
       if (beat[79:72] != 0) begin
         #(drive_delay);
         s_axis_tvalid = 1'b0;
@@ -220,7 +221,8 @@ module eqp_tb;
       @(posedge clk_core);
       while (!s_axis_tready)
         @(posedge clk_core);
-      accepted_at[index] = cycle;
+      if (index < BEAT_DEPTH)
+        accepted_at[index] = cycle;
       intake_pending--;
       if (intake_queue.size() == 0) begin
         #(drive_delay);
@@ -262,6 +264,14 @@ module eqp_tb;
   int measured_on_time = 0;
   bit tolerate_drops = 1'b0;
   bit output_reset_reported = 1'b0;
+
+  // expected state of the drop sequence
+  bit drop_phase = 1'b0;
+  logic [31:0] drop_descriptor [16];
+  logic [15:0] drop_cleared = '0;
+  int drop_count = 0;
+  int drop_closed = 0;
+  logic [11:0] drop_records [$];
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -372,6 +382,10 @@ module eqp_tb;
     found = -1;
     nearest = -1;
     check_format();
+    if (drop_phase) begin
+      take_drop_record();
+      return;
+    end
     for (int r = 0; r < record_total; r++) begin
       if (record_seen[r] || expected[record_offset[r]][8:0] != received_user)
         continue;
@@ -622,6 +636,68 @@ module eqp_tb;
       endcase
     end
   end
+
+  // instruction and memory BIST start as the TAP takes them
+  localparam logic [3:0] TAP_IDCODE = 4'b0001;
+  localparam logic [3:0] TAP_MBIST_START = 4'b1000;
+  localparam logic [3:0] TAP_MBIST_STATUS = 4'b1001;
+
+  // March C- makes ten accesses to each word, and a 512-word macro takes one a cycle
+  localparam longint MARCH_CYCLES = 10 * 512;
+
+  logic [3:0] instruction_shift = '0;
+  logic [3:0] held_instruction = TAP_IDCODE;
+  logic start_bit = 1'b0;
+  bit status_scan = 1'b0;
+  longint status_scan_cycle = 0;
+  bit bist_started = 1'b0;
+  longint bist_start_cycle = 0;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      held_instruction <= TAP_IDCODE;
+    end else if (tap_hold == 0) begin
+      case (tap_state)
+        TEST_LOGIC_RESET: held_instruction <= TAP_IDCODE;
+        CAPTURE_IR: instruction_shift <= 4'b0001;
+        SHIFT_IR: instruction_shift <= {tdi, instruction_shift[3:1]};
+        UPDATE_IR: held_instruction <= instruction_shift;
+        CAPTURE_DR: begin
+          start_bit <= 1'b0;
+          status_scan = held_instruction == TAP_MBIST_STATUS;
+          status_scan_cycle = cycle;
+        end
+        SHIFT_DR: start_bit <= tdi;
+        UPDATE_DR: begin
+          if (held_instruction == TAP_MBIST_START && start_bit && test_mode && !bist_started) begin
+            bist_started = 1'b1;
+            bist_start_cycle = cycle;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // a core reset stops the run
+  always @(negedge rst_core_n)
+    bist_started = 1'b0;
+
+  function automatic void check_bist_status(int length, logic [31:0] captured);
+    if (!status_scan || length < 14)
+      return;
+    if (!captured[0] && captured[13:1] != 0)
+      fail($sformatf("MBIST_STATUS %h shows a result without done", captured[13:0]));
+    if (captured[0] && captured[1] != (captured[13:2] == 0))
+      fail($sformatf("MBIST_STATUS %h has a pass bit that disagrees with its fail bits", captured[13:0]));
+    if (captured[0] && bist_started) begin
+      if (status_scan_cycle - bist_start_cycle < MARCH_CYCLES)
+        fail($sformatf("memory BIST done %0d cycles after its start, and March C- over 512 words takes at least %0d",
+                       status_scan_cycle - bist_start_cycle, MARCH_CYCLES));
+      $display("memory BIST done within %0d cycles of its start", status_scan_cycle - bist_start_cycle);
+      bist_started = 1'b0;
+    end
+  endfunction
 
   // test access port master
   task automatic tap_step(input logic mode, input logic data, output logic sampled);
@@ -935,6 +1011,7 @@ module eqp_tb;
         end
         OP_TAP_PAUSED: begin
           tap_paused(a[8], int'(a[7:0]), b, captured);
+          check_bist_status(int'(a[7:0]), captured);
           if ((captured ^ c) & d)
             fail($sformatf("paused scan of %0d bits shifted out %h, expected %h under mask %h", a[7:0], captured, c, d));
         end
@@ -950,6 +1027,7 @@ module eqp_tb;
         end
         OP_TAP_DR: begin
           tap_data(int'(a), b, captured);
+          check_bist_status(int'(a), captured);
           if ((captured ^ c) & d)
             fail($sformatf("data register of %0d bits shifted out %h, expected %h under mask %h", a, captured, c, d));
         end
@@ -958,6 +1036,7 @@ module eqp_tb;
           polls = 0;
           do begin
             tap_data(int'(a[7:0]), b, captured);
+            check_bist_status(int'(a[7:0]), captured);
             polls++;
             if (polls > int'(a[23:8])) begin
               fail($sformatf("data register still %h after %0d scans, waiting for %h under mask %h", captured, polls, c, d));
@@ -985,6 +1064,8 @@ module eqp_tb;
         OP_FIGURES:
           print_figures(int'(b));
         OP_END: begin
+          if (test == "errors")
+            drop_order();
           finish_case();
           return;
         end
@@ -1027,6 +1108,264 @@ module eqp_tb;
     end
     $display("%0d records received, %0d required, at cycle %0d", records_received, records_required, cycle);
     verdict();
+  endtask
+
+  // deadline drops in the combiner
+  // Every burst of this sequence has a deadline shorter than its own 54 beats, so it must be dropped in
+  // the queue. The sequence opens every block as new, so each block record holds zeros and a count of 0,
+  // and the expectations need no model. Drops first come one at a time, each position alone, and then
+  // several descriptors and positions wait together.
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0004;
+  localparam logic [15:0] ADDRESS_IRQ_STATUS = 16'h0008;
+  localparam logic [15:0] ADDRESS_DROPPED = 16'h0014;
+  localparam logic [15:0] ADDRESS_BURSTS_DONE = 16'h001C;
+  localparam logic [15:0] ADDRESS_DESC = 16'h0100;
+  localparam logic [15:0] ADDRESS_CTX_USED = 16'h0204;
+
+  function automatic int mother_length(logic [3:0] mcs);
+    case (mcs)
+      4'd5, 4'd7: return 1404;
+      4'd8: return 1692;
+      default: return 1836;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] stream(int carrier, int timeslot, int mcs, int scheme0, int scheme1,
+                                         int context0, int context1);
+    logic [31:0] value;
+    value = 32'd1 | 32'(carrier) << 1 | 32'(timeslot) << 6 | 32'(mcs) << 9 | 32'(scheme0) << 13
+            | 32'(context0) << 17 | 32'd1 << 25;
+    if (mcs >= 7)
+      value |= 32'(scheme1) << 15 | 32'(context1) << 21 | 32'd1 << 26;
+    return value;
+  endfunction
+
+  function automatic void take_drop_record();
+    logic [31:0] status;
+    int found;
+    int length;
+    status = received[0];
+    found = -1;
+    for (int k = 0; k < drop_records.size(); k++)
+      if (found < 0 && status == {20'd0, drop_records[k]})
+        found = k;
+    if (received_user[8] == 1'b0 || found < 0) begin
+      fail($sformatf("record with tuser %h and status %h during the drop sequence matches no closed block",
+                     received_user, status));
+      return;
+    end
+    drop_records.delete(found);
+    drop_closed++;
+    length = (mother_length(status[7:4]) + 7) / 8;
+    if (received_length != length + 1)
+      fail($sformatf("block record of context %0d has %0d data beats, expected %0d", status[3:0],
+                     received_length - 1, length));
+    for (int k = 1; k < received_length; k++) begin
+      if (received[k] != 0) begin
+        fail($sformatf("block record of context %0d, closed by drops alone, holds %h in data beat %0d",
+                       status[3:0], received[k], k - 1));
+        break;
+      end
+    end
+  endfunction
+
+  // expected effect of one drop: the lowest armed descriptor of the channel marks the position seen
+  function automatic int drop_expect(int carrier, int timeslot, int position);
+    logic [31:0] value;
+    logic [3:0] mcs;
+    int index;
+    drop_count++;
+    index = -1;
+    for (int d = 15; d >= 0; d--)
+      if (drop_descriptor[d][0] && drop_descriptor[d][5:1] == 5'(carrier) && drop_descriptor[d][8:6] == 3'(timeslot))
+        index = d;
+    if (index < 0)
+      return -1;
+    value = drop_descriptor[index];
+    if (value[27 + position])
+      return index;
+    mcs = value[12:9];
+    if (value[30:27] == 0)
+      drop_cleared |= 16'd1 << value[20:17] | (mcs >= 7 ? 16'd1 << value[24:21] : 16'd0);
+    value[27 + position] = 1'b1;
+    if (position == 3)
+      value[0] = 1'b0;
+    drop_descriptor[index] = value;
+    if ((mcs <= 7 && position == 3) || (mcs >= 8 && position == 1))
+      drop_records.push_back({4'd0, mcs, value[20:17]});
+    if ((mcs == 7 && position == 3) || (mcs >= 8 && position == 3))
+      drop_records.push_back({4'd0, mcs, value[24:21]});
+    return index;
+  endfunction
+
+  task automatic drop_send(int carrier, int timeslot, int position, int deadline);
+    int first;
+    logic [63:0] header;
+    first = BEAT_DEPTH + own_beats.size();
+    header = {8'hE5, 4'h0, 20'(deadline), 19'd0, 2'(position), 3'(carrier % 8), 3'(timeslot), 5'(carrier)};
+    own_beats.push_back({16'd0, header});
+    for (int k = 1; k < 54; k++)
+      own_beats.push_back({15'd0, k == 53, 4'd0, 60'(64'h0123_4567_89AB_CDEF * k)});
+    for (int k = 0; k < 54; k++)
+      intake_queue.push_back(first + k);
+    intake_pending += 54;
+  endtask
+
+  task automatic drop_wait_intake();
+    longint started;
+    started = cycle;
+    while (intake_pending != 0) begin
+      @(posedge clk_core);
+      if (cycle - started > 20000) begin
+        fail($sformatf("intake took no beat of the drop sequence for 20000 cycles (%0d beats left)", intake_pending));
+        verdict();
+      end
+    end
+  endtask
+
+  task automatic drop_poll(logic [15:0] address, logic [31:0] wanted, string what);
+    logic [31:0] value;
+    for (int k = 0; k < 60; k++) begin
+      register_read(address, value);
+      if (value == wanted)
+        return;
+      repeat (20)
+        @(posedge clk_core);
+    end
+    fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, wanted));
+  endtask
+
+  task automatic drop_wait_records();
+    longint started;
+    started = cycle;
+    while (drop_records.size() != 0) begin
+      @(posedge clk_core);
+      if (cycle - started > 30000) begin
+        fail($sformatf("%0d block records of the drop sequence missing, the first with status %h",
+                       drop_records.size(), drop_records[0]));
+        drop_records.delete();
+        return;
+      end
+    end
+    repeat (300)
+      @(posedge clk_core);
+  endtask
+
+  // one drop, and the check of its own effect before the next is sent
+  task automatic drop_alone(int carrier, int timeslot, int position);
+    int index;
+    index = drop_expect(carrier, timeslot, position);
+    drop_send(carrier, timeslot, position, (carrier * 7 + position) % 50);
+    drop_wait_intake();
+    drop_poll(ADDRESS_DROPPED, 32'(drop_count), "DROPPED_BURSTS after a drop");
+    if (index < 0) begin
+      repeat (200)
+        @(posedge clk_core);
+    end else begin
+      drop_poll(ADDRESS_DESC + 16'(4 * index), drop_descriptor[index],
+                $sformatf("descriptor %0d after a drop at position %0d", index, position));
+    end
+    drop_wait_records();
+  endtask
+
+  task automatic drop_check_all(string when);
+    logic [31:0] value;
+    for (int d = 0; d < 16; d++) begin
+      register_read(ADDRESS_DESC + 16'(4 * d), value);
+      if (value != drop_descriptor[d])
+        fail($sformatf("descriptor %0d reads %h %s, expected %h", d, value, when, drop_descriptor[d]));
+    end
+  endtask
+
+  task automatic drop_order();
+    logic [31:0] value;
+    logic [31:0] done_before;
+    logic [15:0] used_before;
+    drop_phase = 1'b1;
+    register_write(ADDRESS_DROPPED, 0);
+    register_write(ADDRESS_IRQ_STATUS, 32'h2);
+    register_read(ADDRESS_BURSTS_DONE, done_before);
+    register_read(ADDRESS_CTX_USED, value);
+    used_before = value[15:0];
+
+    // one at a time, on descriptors that set each bit of the index both ways
+    for (int d = 0; d < 16; d++)
+      drop_descriptor[d] = 0;
+    drop_descriptor[0] = stream(20, 1, 9, 0, 1, 0, 1);
+    drop_descriptor[3] = stream(24, 5, 5, 1, 0, 7, 0);
+    drop_descriptor[4] = stream(21, 2, 8, 2, 0, 2, 3);
+    drop_descriptor[6] = stream(25, 6, 9, 2, 1, 8, 9);
+    drop_descriptor[8] = stream(22, 3, 7, 1, 2, 4, 5);
+    drop_descriptor[9] = stream(26, 7, 7, 0, 0, 10, 11);
+    drop_descriptor[12] = stream(23, 4, 6, 1, 0, 6, 0);
+    drop_descriptor[13] = stream(24, 5, 9, 0, 1, 14, 15);
+    drop_descriptor[15] = stream(27, 0, 8, 1, 2, 12, 13);
+    for (int d = 0; d < 16; d++)
+      register_write(ADDRESS_DESC + 16'(4 * d), drop_descriptor[d]);
+    drop_check_all("after the writes");
+
+    // position 3 disarms, so later drops find no descriptor or the next one of the channel, and then
+    // block 0 of descriptor 13 never closes
+    for (int number = 0; number < 8; number++) begin
+      for (int k = 0; k < 4; k++)
+        drop_alone(20 + number, (number + 1) % 8, k == 3 ? 3 : 2 - k);
+      if (number == 0)
+        drop_alone(20, 1, 2);
+    end
+    drop_alone(31, 7, 2);
+    drop_alone(24, 5, 3);
+    drop_alone(24, 5, 1);
+    drop_check_all("after drops one at a time");
+
+    // drops waiting together on several descriptors and positions
+    drop_descriptor[1] = stream(0, 0, 9, 1, 2, 0, 1);
+    drop_descriptor[2] = stream(1, 1, 8, 0, 1, 2, 3);
+    drop_descriptor[5] = stream(2, 2, 7, 2, 0, 4, 5);
+    drop_descriptor[7] = stream(3, 3, 6, 0, 0, 6, 0);
+    drop_descriptor[10] = stream(4, 4, 5, 0, 0, 7, 0);
+    drop_descriptor[11] = stream(5, 5, 9, 2, 2, 8, 9);
+    drop_descriptor[13] = stream(6, 6, 8, 2, 0, 10, 11);
+    drop_descriptor[14] = stream(7, 7, 7, 1, 1, 12, 13);
+    foreach (drop_descriptor[d])
+      if (d inside {1, 2, 5, 7, 10, 11, 13, 14})
+        register_write(ADDRESS_DESC + 16'(4 * d), drop_descriptor[d]);
+    for (int stage = 0; stage < 3; stage++) begin
+      for (int k = 0; k < 8; k++) begin
+        int n;
+        n = stage == 2 ? 7 - k : k;
+        for (int position = 0; position < 4; position++) begin
+          if (stage == 0 ? position != n % 3 && position != 3 : stage == 1 ? position == n % 3 : position == 3) begin
+            void'(drop_expect(n, n, position));
+            drop_send(n, n, position, (n + position) % 50);
+          end
+        end
+        if (n == 3) begin
+          void'(drop_expect(30, 2, stage));
+          drop_send(30, 2, stage, 0);
+        end
+      end
+      drop_wait_intake();
+      drop_poll(ADDRESS_DROPPED, 32'(drop_count), $sformatf("DROPPED_BURSTS after drops that waited together, stage %0d", stage));
+      for (int d = 0; d < 16; d++)
+        drop_poll(ADDRESS_DESC + 16'(4 * d), drop_descriptor[d],
+                  $sformatf("descriptor %0d after drops that waited together, stage %0d", d, stage));
+      drop_wait_records();
+    end
+
+    // counters, interrupt and the slot table
+    register_read(ADDRESS_BURSTS_DONE, value);
+    if (value != done_before)
+      fail($sformatf("BURSTS_DONE went from %0d to %0d, although every burst was dropped", done_before, value));
+    register_read(ADDRESS_IRQ_STATUS, value);
+    if (!value[1])
+      fail($sformatf("IRQ_STATUS %h does not show the deadline drops", value));
+    register_read(ADDRESS_CTX_USED, value);
+    if (value != {16'd0, used_before | drop_cleared})
+      fail($sformatf("CTX_USED reads %h, expected %h", value, used_before | drop_cleared));
+    register_read(ADDRESS_STATUS, value);
+    if (value != {used_before | drop_cleared, 6'd36, 6'd0, 4'd0})
+      fail($sformatf("STATUS reads %h after the drops, expected %h", value, {used_before | drop_cleared, 6'd36, 6'd0, 4'd0}));
+    $display("drop sequence: %0d bursts dropped, %0d block records, at cycle %0d", drop_count, drop_closed, cycle);
   endtask
 
   initial begin
