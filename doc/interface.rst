@@ -617,8 +617,9 @@ in Test-Logic-Reset at the first two rising edges of ``tck`` after ``trst_n`` ri
      - 1
      - Captures 0.
 
-A start clears the status, and done rises when the run has finished. The status is cleared by a core
-reset, and reads 0 while the core is in reset. Fail bits of path memories beyond ``NUM_ENGINES`` are 0.
+A start clears the status, and done rises when the run has finished. A core reset clears the
+controller's own result but not the copy that the TAP holds, so MBIST_STATUS reads the same before
+and after that reset. Fail bits of path memories beyond ``NUM_ENGINES`` are 0.
 
 Concurrent requests
 -------------------

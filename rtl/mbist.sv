@@ -71,7 +71,8 @@ module mbist #(
     end
   end
 
-  assign start = requested && !start_ack;
+  // a request during a run is acknowledged and ignored
+  assign start = requested && !start_ack && !running;
 
   clock_gate u_clock_gate (
     .clk         (clk),
