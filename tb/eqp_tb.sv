@@ -642,8 +642,14 @@ module eqp_tb;
   localparam logic [3:0] TAP_MBIST_START = 4'b1000;
   localparam logic [3:0] TAP_MBIST_STATUS = 4'b1001;
 
-  // March C- makes ten accesses to each word, and a 512-word macro takes one a cycle
-  localparam longint MARCH_CYCLES = 10 * 512;
+  // March C- makes ten accesses to each word, one a cycle. Every macro follows one broadcast address, so a
+  // run takes at least one march over the 512-word banks and at most one over each macro size in turn.
+  // The allowance covers the start and done crossings, a few tck periods each, and the compare drain.
+  localparam longint BIST_SHORTEST_RUN = 10 * 512;
+  localparam longint BIST_LONGEST_RUN = 10 * (512 + 256 + 64) + 200;
+
+  // this falls within the shortest run, and a run restarted then could not end within the longest
+  localparam longint SECOND_START_DELAY = 4000;
 
   logic [3:0] instruction_shift = '0;
   logic [3:0] held_instruction = TAP_IDCODE;
@@ -652,6 +658,14 @@ module eqp_tb;
   longint status_scan_cycle = 0;
   bit bist_started = 1'b0;
   longint bist_start_cycle = 0;
+  longint second_start_cycle = -1;
+  bit bist_overdue = 1'b0;
+
+  // result that the TAP holds from the last completed run
+  bit result_known = 1'b0;
+  logic [13:0] held_result;
+  bit result_reset = 1'b0;
+  int reads_after_reset = 0;
 
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -669,9 +683,15 @@ module eqp_tb;
         end
         SHIFT_DR: start_bit <= tdi;
         UPDATE_DR: begin
-          if (held_instruction == TAP_MBIST_START && start_bit && test_mode && !bist_started) begin
-            bist_started = 1'b1;
-            bist_start_cycle = cycle;
+          if (held_instruction == TAP_MBIST_START && start_bit && test_mode) begin
+            result_known = 1'b0;
+            if (bist_started) begin
+              second_start_cycle = cycle;
+            end else begin
+              bist_started = 1'b1;
+              bist_start_cycle = cycle;
+              bist_overdue = 1'b0;
+            end
           end
         end
         default: ;
@@ -679,23 +699,46 @@ module eqp_tb;
     end
   end
 
-  // a core reset stops the run
-  always @(negedge rst_core_n)
+  // a core reset stops the run, and the TAP keeps its result
+  always @(negedge rst_core_n) begin
     bist_started = 1'b0;
+    result_reset = result_known;
+  end
+
+  always @(negedge trst_n)
+    result_known = 1'b0;
 
   function automatic void check_bist_status(int length, logic [31:0] captured);
+    longint elapsed;
     if (!status_scan || length < 14)
       return;
     if (!captured[0] && captured[13:1] != 0)
       fail($sformatf("MBIST_STATUS %h shows a result without done", captured[13:0]));
     if (captured[0] && captured[1] != (captured[13:2] == 0))
       fail($sformatf("MBIST_STATUS %h has a pass bit that disagrees with its fail bits", captured[13:0]));
+    elapsed = status_scan_cycle - bist_start_cycle;
+    if (bist_started && !captured[0] && elapsed > BIST_LONGEST_RUN && !bist_overdue) begin
+      fail($sformatf("memory BIST not done %0d cycles after its start, and a run over every macro size takes at most %0d",
+                     elapsed, BIST_LONGEST_RUN));
+      bist_overdue = 1'b1;
+    end
     if (captured[0] && bist_started) begin
-      if (status_scan_cycle - bist_start_cycle < MARCH_CYCLES)
+      if (elapsed < BIST_SHORTEST_RUN)
         fail($sformatf("memory BIST done %0d cycles after its start, and March C- over 512 words takes at least %0d",
-                       status_scan_cycle - bist_start_cycle, MARCH_CYCLES));
-      $display("memory BIST done within %0d cycles of its start", status_scan_cycle - bist_start_cycle);
+                       elapsed, BIST_SHORTEST_RUN));
+      if (second_start_cycle > bist_start_cycle && captured[13:0] != 14'b11)
+        fail($sformatf("memory BIST with a second start ended with MBIST_STATUS %h, expected done and pass", captured[13:0]));
+      $display("memory BIST done within %0d cycles of its start", elapsed);
       bist_started = 1'b0;
+      result_known = 1'b1;
+      held_result = captured[13:0];
+      result_reset = 1'b0;
+    end else if (result_known) begin
+      if (captured[13:0] != held_result)
+        fail($sformatf("MBIST_STATUS reads %h%s, and the TAP holds %h from the last run", captured[13:0],
+                       result_reset ? " after a core reset" : "", held_result));
+      if (result_reset)
+        reads_after_reset++;
     end
   endfunction
 
@@ -776,6 +819,31 @@ module eqp_tb;
     tap_step(1'b1, 1'b0, bit_out);
     tap_step(1'b0, 1'b0, bit_out);
   endtask
+
+  // a second start during a run is ignored, so done still comes when one run ends
+  task automatic bist_second_start();
+    logic [31:0] ignored;
+    // the scan returns at the edge at which the TAP model takes Update-DR, so read the model half a tck later
+    @(negedge tck);
+    if (!bist_started)
+      return;
+    while (cycle < bist_start_cycle + SECOND_START_DELAY)
+      @(posedge clk_core);
+    tap_instruction(TAP_MBIST_START, ignored);
+    tap_data(1, 32'h1, ignored);
+    @(negedge tck);
+    if (second_start_cycle < bist_start_cycle)
+      fail("the TAP took no second MBIST_START during the run");
+    else
+      $display("second MBIST_START %0d cycles into the run", second_start_cycle - bist_start_cycle);
+  endtask
+
+  function automatic void check_bist_sequence();
+    if (second_start_cycle < 0)
+      fail("no second MBIST_START was given during the run");
+    if (reads_after_reset == 0)
+      fail("MBIST_STATUS was not read after the core reset that followed the run");
+  endfunction
 
   // resets
   task automatic core_reset(input bit assert_reset);
@@ -1030,6 +1098,8 @@ module eqp_tb;
           check_bist_status(int'(a), captured);
           if ((captured ^ c) & d)
             fail($sformatf("data register of %0d bits shifted out %h, expected %h under mask %h", a, captured, c, d));
+          if (test == "mbist" && second_start_cycle < 0)
+            bist_second_start();
         end
         OP_TAP_POLL: begin
           int polls;
@@ -1066,6 +1136,8 @@ module eqp_tb;
         OP_END: begin
           if (test == "errors")
             drop_order();
+          if (test == "mbist")
+            check_bist_sequence();
           finish_case();
           return;
         end
