@@ -72,27 +72,17 @@ set macro_area [area_um2 $macros $dbu]
 
 # outline
 # The die is a 4:1 strip. The core sits inside it by margins of whole sites
-# and rows, so that rows, sites and tracks line up.
+# and rows, so that rows, sites and tracks line up. The outline was sized at
+# RTL freeze from that synthesis, for 52% of the core area that the macros
+# leave free, and is fixed from then on.
 set utilization 0.52
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {24 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set core_needed [expr {$macro_area + $std_area / $utilization}]
-set linear [expr {8.0 * $margin_y - 2.0 * $margin_x}]
-set core_height [expr {(sqrt($linear * $linear + 16.0 * $core_needed) - $linear) / 8.0}]
-set best 1.0
-foreach count [list [expr {int($core_height / $row_height)}] [expr {int($core_height / $row_height) + 1}]] {
-    set height [expr {$count * $row_height}]
-    set width [expr {int((4.0 * ($height + 2.0 * $margin_y) - 2.0 * $margin_x) / $site_width) * $site_width}]
-    set error [expr {abs($std_area / ($width * $height - $macro_area) - $utilization)}]
-    if {$error < $best} {
-        set best $error
-        set rows $count
-        set core_height $height
-        set core_width $width
-    }
-}
+set rows 273
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {8740 * $site_width}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set core_lx $margin_x

@@ -1,3 +1,6 @@
+# the full block takes several times the tools' usual time
+patience = 4
+
 [files]
 synth = "build/eqp/synth/eqp.v"
 odb = "build/eqp/eco.odb"
@@ -62,5 +65,5 @@ reason = "scan chains are stitched after placement, and scan_en is low in functi
 
 # the chip's TopMetal2 straps come down on five TopMetal1 taps a rail, as the power grid stage reports them
 [power]
-sources.VDD = [["TopMetal1", 396.520, 523.530], ["TopMetal1", 1246.520, 523.530], ["TopMetal1", 2096.520, 523.530], ["TopMetal1", 2946.520, 523.530], ["TopMetal1", 3746.520, 523.530]]
-sources.VSS = [["TopMetal1", 421.520, 523.530], ["TopMetal1", 1271.520, 523.530], ["TopMetal1", 2071.520, 523.530], ["TopMetal1", 2921.520, 523.530], ["TopMetal1", 3771.520, 523.530]]
+sources.VDD = [["TopMetal1", 446.520, 527.310], ["TopMetal1", 1246.520, 527.310], ["TopMetal1", 2096.520, 527.310], ["TopMetal1", 2946.520, 527.310], ["TopMetal1", 3796.520, 527.310]]
+sources.VSS = [["TopMetal1", 421.520, 527.310], ["TopMetal1", 1271.520, 527.310], ["TopMetal1", 2121.520, 527.310], ["TopMetal1", 2971.520, 527.310], ["TopMetal1", 3771.520, 527.310]]
