@@ -1,10 +1,14 @@
 # the full block takes several times the tools' usual time
 patience = 4
 
+# the ECO's database is signed off; -D stage=final judges the routed one before it
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/eqp/synth/eqp.v"
-odb = "build/eqp/eco.odb"
-gds = "build/eqp/eco.gds"
+odb = "build/eqp/$stage.odb"
+gds = "build/eqp/$stage.gds"
 
 [[mode]]
 name = "func"
