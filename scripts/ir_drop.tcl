@@ -67,7 +67,7 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 set worst 0.0
 set failures {}
 foreach test $runs {
-    set share [set_activity $activity($test)]
+    lassign [set_activity $activity($test)] share
     if {$share < 0.95} {
         fail [format "the $test run gives activity to %.1f%% of the pins, 95%% needed" [expr {100.0 * $share}]]
     }

@@ -10,13 +10,13 @@ read_typical [dict get $workload design]
 
 # power of each run at the typical corner
 foreach test {workload power_virus} activity [list $workload $virus] {
-    set share [set_activity $activity]
+    lassign [set_activity $activity] share levelled
     if {$share < 0.95} {
         fail [format "the $test run gives activity to %.1f%% of the pins, 95%% needed" [expr {100.0 * $share}]]
     }
     set power($test) [expr {1e3 * [total_power]}]
-    puts [format "%s: %.2f mW from %.0f to %.0f ns, %.1f%% of the pins annotated" $test $power($test) \
-        [dict get $activity from] [dict get $activity to] [expr {100.0 * $share}]]
+    puts [format "%s: %.2f mW from %.0f to %.0f ns, %.1f%% of the pins annotated, %d at a known level" $test \
+        $power($test) [dict get $activity from] [dict get $activity to] [expr {100.0 * $share}] $levelled]
 }
 if {$power(workload) <= 0.0} {
     fail "the workload draws no power"

@@ -67,24 +67,37 @@ proc read_typical {design} {
     }
 }
 
-# each pin's activity from its net's toggles over the window, and the share of
-# connected pins set; the counts keep no time at each level, so the duty is one half
+# each pin's activity from its net's toggles over the window, with the net's
+# share of cycles high where it is known and one half elsewhere, giving the
+# share of connected pins set and the number set at a known level
 proc set_activity {activity} {
-    set channel [open [dict get $activity toggles]]
+    set file [dict get $activity toggles]
+    set channel [open $file]
     if {[gets $channel header] < 0 || ![regexp {^window_ns\t([\d.]+)$} $header -> window] || $window <= 0.0} {
-        fail "[dict get $activity toggles] has no window"
+        fail "$file has no window"
     }
     set counts [dict create]
+    set duties [dict create]
     while {[gets $channel line] >= 0} {
-        if {![regexp {^(\S+)\t(\d+)$} $line -> name toggles]} {
-            fail "unreadable line in [dict get $activity toggles]: $line"
+        if {![regexp {^(\S+)\t(\d+)(?:\t(0\.\d+|1\.0+))?$} $line -> name toggles duty]} {
+            fail "unreadable line in $file: $line"
         }
         dict set counts $name $toggles
+        if {$duty ne ""} {
+            dict set duties $name $duty
+        }
     }
     close $channel
 
+    # The macro enables decide most of the memory power, so each must have its
+    # level. OpenSTA takes the pins of a power condition as independent, and
+    # A_MEN is high exactly when A_WEN or A_REN is, so a macro is charged for
+    # fewer accesses than the simulation counted.
+    set enables {A_MEN A_WEN A_REN A_BIST_MEN A_BIST_WEN A_BIST_REN}
     set pins 0
     set set 0
+    set levelled 0
+    set unlevelled {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set name [string map {\\ {}} [$net getName]]
@@ -92,22 +105,32 @@ proc set_activity {activity} {
         if {$found} {
             set density [expr {[dict get $counts $name] / $window}]
         }
+        set level [dict exists $duties $name]
+        set duty [expr {$level ? [dict get $duties $name] : 0.5}]
         foreach term [$net getITerms] {
             incr pins
+            if {[[$term getInst] isBlock] && [[$term getMTerm] getName] in $enables && !$level} {
+                lappend unlevelled [$term getName /]
+            }
             if {$found} {
-                set_power_activity -pins [sta::find_pin [$term getName /]] -density $density -duty 0.5
+                set_power_activity -pins [sta::find_pin [$term getName /]] -density $density -duty $duty
                 incr set
+                incr levelled $level
             }
         }
         foreach term [$net getBTerms] {
             incr pins
             if {$found} {
-                set_power_activity -pins [sta::find_pin [$term getName]] -density $density -duty 0.5
+                set_power_activity -pins [sta::find_pin [$term getName]] -density $density -duty $duty
                 incr set
+                incr levelled $level
             }
         }
     }
-    expr {$pins ? double($set) / $pins : 0.0}
+    if {[llength $unlevelled]} {
+        fail "$file gives no level for [llength $unlevelled] macro enable pins, [lindex $unlevelled 0] first"
+    }
+    list [expr {$pins ? double($set) / $pins : 0.0}] $levelled
 }
 
 proc total_power {} {
