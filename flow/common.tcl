@@ -76,3 +76,18 @@ proc set_routing_resources {} {
     set_global_routing_layer_adjustment Metal3 0.2
     set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 }
+
+# The platform's SRAM views give every output a max capacitance of 6.4e-14 pF,
+# which no load meets and which stops repair (RSZ-0169). Each macro output
+# drives one capture or read register at its pins, so repair leaves those nets
+# alone. Antenna repair must still reach them.
+proc hold_macro_outputs {held} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                [$pin getNet] setDoNotTouch $held
+            }
+        }
+    }
+}

@@ -96,7 +96,9 @@ detailed_route {*}$route_args
 # Long rerouted nets can break the antenna rules again.
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
+    hold_macro_outputs 0
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    hold_macro_outputs 1
     detailed_route {*}$route_args
     incr round
 }

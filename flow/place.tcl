@@ -6,20 +6,7 @@ read_flow_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The platform's SRAM views give every output a max capacitance of 6.4e-14 pF,
-# which no load meets and which stops repair (RSZ-0169). Each macro output
-# drives one capture or read register at its pins, so those nets are left
-# unbuffered.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-            [$pin getNet] setDoNotTouch 1
-        }
-    }
-}
+hold_macro_outputs 1
 
 # global placement
 # Timing-driven placement diverged with the regions (GPL-0323) and took ten

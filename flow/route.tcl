@@ -43,7 +43,9 @@ global_route -end_incremental -allow_congestion -verbose
 set overflow [routed_overflow [utl::teeStringEnd]]
 
 # antennas
+hold_macro_outputs 0
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+hold_macro_outputs 1
 check_placement -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay min -format end -group_path_count 5
@@ -72,7 +74,9 @@ detailed_route {*}$route_args
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
     remove_fillers
+    hold_macro_outputs 0
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    hold_macro_outputs 1
     filler_placement $fill_cells
     global_connect
     detailed_route {*}$route_args
