@@ -28,14 +28,16 @@ estimate_parasitics -global_routing
 
 # repair with routed wires
 # Each repair is followed by legalization and an incremental route of the
-# nets that it changed.
+# nets that it changed. Hold is not repaired here: after the tree it was met
+# with margin, and on the trial's global route its repair took 40 minutes for
+# 1,810 endpoints, mostly scan inputs whose hold moves again once the wires
+# are extracted. The ECO repairs hold on the extracted routing.
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3
-repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
