@@ -293,7 +293,7 @@ estimate_parasitics -placement
 puts "balanced: registers [spread [lsort -real [dict values [register_latencies]]]] ns"
 
 # early macro clocks
-# Each macro's clock pins get a branch of their own: two delay stages and a
+# Each macro's clock pins get a branch of their own: four delay stages and a
 # buffer beside the pins, fed from its clock's tree near them, so that they
 # run about 0.6 ns ahead of the registers' mean arrival at the slow corner.
 # The read data then has more of the cycle, and the macro inputs meet their
@@ -382,14 +382,17 @@ foreach name [lsort -unique [lmap entry $macro_pins {[[lindex $entry 0] getInst]
     }
 
     set stage_y [expr {$y + ($trunk_y > $y ? 15 : -15) * $dbu}]
-    set first [add_buffer clk_core_macro${index}_delay1 sg13g2_buf_2 $x $stage_y $start]
-    set second [add_buffer clk_core_macro${index}_delay2 sg13g2_buf_2 $x $stage_y $first]
-    set output [add_buffer clk_core_macro$index sg13g2_buf_8 $x $stage_y $second]
+    set stages {}
+    set net $start
+    foreach stage {1 2 3 4} {
+        set net [add_buffer clk_core_macro${index}_delay$stage sg13g2_buf_2 $x $stage_y $net]
+        lappend stages [$block findInst clk_core_macro${index}_delay$stage]
+    }
+    set output [add_buffer clk_core_macro$index sg13g2_buf_8 $x $stage_y $net]
     foreach pin $pins {
         $pin connect $output
     }
-    lappend branches [list $name/A_CLK [$block findInst clk_core_macro${index}_delay1] \
-        [$block findInst clk_core_macro${index}_delay2] [lsort -unique $candidates]]
+    lappend branches [list $name/A_CLK {*}$stages [lsort -unique $candidates]]
     incr index
 }
 global_connect
@@ -403,7 +406,7 @@ set target [expr {$register_latency - $early_target}]
 # to the earliest one. The delay stages trim the rest, one after the other,
 # each of their sizes tried on every branch at once.
 foreach branch $branches {
-    lassign $branch pin first second candidates
+    lassign $branch pin first second third fourth candidates
     set input [$first findITerm A]
     set branch_delay [expr {[pin_latency $pin slow] - [pin_latency [driver_pin [$input getNet]] slow]}]
     set arrivals [lsort -real -index 1 [lmap net $candidates {list $net [expr {[pin_latency [driver_pin $net] slow] + $branch_delay}]}]]
@@ -416,7 +419,9 @@ foreach branch $branches {
     $input disconnect
     $input connect $chosen
 }
-foreach stage {1 2} {
+# Four stages reach about 1.9 ns beyond the branch's own delay, since with two
+# the nearest sources left four banks 0.9 to 1.0 ns early after balancing.
+foreach stage {1 2 3 4} {
     set misses [dict create]
     foreach master {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
         foreach branch $branches {
