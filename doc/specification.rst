@@ -4,7 +4,7 @@ Specification
 Mankato-EQP is the GSM/EDGE equalizer pool of the base-station channel card. It takes bursts of
 I/Q samples from the down-converter, equalizes them in a pool of engines, combines the soft values
 of retransmitted RLC blocks (incremental redundancy, IR) and passes soft values to the channel
-decoder. It is one flat block, ``eqp``, in IHP SG13G2 at 117 MHz, with about 74,000 standard cells
+decoder. It is one flat block, ``eqp``, in IHP SG13G2 at 117 MHz, with about 72,000 standard cells
 and 12 SRAM macros. The parameter ``NUM_ENGINES`` sets the number of engines. It is 3, and the
 design accepts 2 to 4.
 
@@ -65,7 +65,7 @@ Units
        GMSK and 8PSK derotations, blind detection by estimate quality, complex prefilter,
        soft-output decision-feedback trellis (16 states GMSK, 8 states 8PSK), traceback with
        reliability update through its 64x64 path memory, soft-value link to the combiner
-     - 18,700 each
+     - 18,000 each
    * - ``xbar``
      - Request mux and read capture register at each bank, central arbiter, read-data mux at each
        master
@@ -73,14 +73,14 @@ Units
    * - ``scheduler``
      - Burst table (slot state, deadline, carrier, timeslot, training code, burst position,
        modulation), free list, earliest-deadline selection, deadline drops and lateness
-     - 6,200
+     - 5,700
    * - ``intake``
      - AXI4-Stream slave with skid register, header check, slot allocation, queue writes
      - 700
    * - ``combiner``
      - Soft-value write-back from the engine links, 16 stream descriptors, 16 contexts, position
        generator by MCS and puncturing scheme, read-modify-write pipeline, context clear
-     - 7,700
+     - 7,900
    * - ``soft_out``
      - Burst-record and block-record reader, 256x32 output buffer, AXI4-Stream master with skid
        register
@@ -100,12 +100,12 @@ Units
        ``sync_cell``, ``reset_sync``
      -
 
-The cell counts are those of the trial synthesis, 73,536 cells in all (runs, record Trial
-synthesis of the full RTL). The first plan put the block at about 33,500 cells, with 7,500 for an
-engine. The engines came out at about 18,700 cells each, because the Levinson recursion, the
-on-the-fly prefilter and the pipelined 16-state trellis need far more registers and adders than
-that estimate allowed, so the planned size was corrected to the measured one and the engine count
-kept at 3. The BIST compare logic of each macro is counted in the unit that holds the macro.
+The cell counts are those of the frozen RTL synthesized with its hierarchy kept, buffers and ties
+left out. The flat synthesis of the frozen RTL has 71,781 cells. The first plan put the block at
+about 33,500 cells, with 7,500 for an engine. The engines came out at about 18,000 cells each,
+because the Levinson recursion, the on-the-fly prefilter and the pipelined 16-state trellis need far
+more registers and adders than that estimate allowed, so the planned size was corrected to the
+measured one and the engine count kept at 3. The BIST compare logic of each macro is counted in the unit that holds the macro.
 
 Throughput
 ----------
@@ -142,6 +142,9 @@ The engine's design budget is about 4,630 cycles an 8PSK burst:
      - 600
    * - Total
      - 4,628
+
+The RTL takes 4,327 cycles for the longest 8PSK burst of the sustained run. The engine chapter
+gives its schedule by phase.
 
 Samples are not held in the engine, because 157 samples of 20 bits would cost about 3,100
 flip-flops an engine. They are read from the queue as needed. Each half-burst is equalized outward
@@ -468,15 +471,17 @@ the cell area divided by 0.52.
      - 1,401,775
 
 The first plan, with 0.70 mm2 of cells, gave a core of 1,401,775 + 700,000 / 0.52 = 2,747,929 um2
-and a die of about 3,365 by 841 um. The trial synthesis measured 1,403,304 um2 of cells after scan
-replacement, so the core needs 1,401,775 + 1,403,304 / 0.52 = 4,100,397 um2. Rounded to whole rows
-and sites of a 4:1 strip, the core is 4,089.60 by 1,005.48 um and the die, with the margin between
-core and die edge, 4,112.64 by 1,028.16 um. The utilization is then 51.78%. The outline is
-recomputed from the cell area of each synthesis until RTL freeze, and then fixed.
+and a die of about 3,365 by 841 um. The outline was recomputed from each synthesis until RTL freeze
+and is now fixed. It was sized from the synthesis of the first full pass, 1,520,768 um2 of cells
+after scan replacement, so the core needs 1,401,775 + 1,520,768 / 0.52 = 4,326,329 um2. Rounded to
+whole rows and sites of a 4:1 strip, the core is 273 rows of 3.78 um by 8,740 sites of 0.48 um,
+4,195.20 by 1,031.94 um. With margins of 24 sites and 3 rows the die is 4,218.24 by 1,054.62 um,
+4.449 mm2. The utilization at the floorplan is 51.95% for that synthesis and 51.84% for the frozen
+RTL.
 
 The eight banks form two rows of four along the length, the queue row against the north edge and
 the combining row against the south edge, with their pin edges facing the middle band. A row of four
-banks is 3,138 um long, which leaves 951.68 um of gaps in a row of the measured outline. The widest
+banks is 3,138 um long, which leaves 1,057.28 um of gaps in a row of the outline. The widest
 gap, in the middle of each row, is the pin channel for ``s_axis_*`` on the north and ``m_axis_*`` on
 the south. The rows set two minimums on the cell area:
 
@@ -500,7 +505,7 @@ the south. The rows set two minimums on the cell area:
 The outline script computes the gaps and stops when a row cannot hold four banks with their halos
 and the pin channel.
 
-The middle band is about 620 um high (1,005 um less two rows of 191 um and their halos). From west to east it holds
+The middle band is about 650 um high (1,032 um less two rows of 191 um and their halos). From west to east it holds
 the control group (register port, TAP, BIST controller, scan pins), engine 0, the hub (intake,
 scheduler, arbiter, combiner, ``soft_out`` and the output buffer), engine 1 and engine 2. Each path
 memory lies in its engine's region with its pins towards the trellis. The bank ports (request mux and
