@@ -1,5 +1,6 @@
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
@@ -63,7 +64,24 @@ def cell_models(folder):
     liberty = os.path.join(PLATFORM, "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
     run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {models}"],
         os.path.join(folder, "cells.log"), 300)
+    with open(models) as handle:
+        text = handle.read()
+    with open(models, "w") as handle:
+        handle.write(power_on(text))
     return [models, "tests/models/clock_gate_cells.v"]
+
+
+# a reset that is low from time 0 makes no edge, and a flip-flop behind a clock
+# gate that stays closed through reset would keep its random start, so every
+# flip-flop with a clear or preset is also evaluated once at time 0
+def power_on(text):
+    events = re.compile(r"always @\(((?:posedge|negedge) \w+(?:, (?:posedge|negedge) \w+)+)\)")
+    modules = re.split(r"(?=^module )", text, flags=re.M)
+    for index, module in enumerate(modules):
+        if events.search(module):
+            module = events.sub(r"always @(\1, posedge power_on)", module)
+            modules[index] = module.replace(");\n", ");\n  bit power_on = 1'b0;\n  initial power_on = 1'b1;\n", 1)
+    return "".join(modules)
 
 
 def macro_models():
