@@ -194,7 +194,8 @@ The reset value is the value that an output holds while the reset of its own dom
      - 8
      - ``clk_core``
      -
-     - Scan chain outputs, 0 in the RTL and stitched in the flow
+     - Scan chain outputs, 0 in the RTL and stitched in the flow. Valid only while the chains
+       shift; in functional use a chain's last flip-flop can be in the ``clk_reg`` domain
 
 ``reg_rdata`` is 0 during either reset, because the register-port logic is held in reset by the core's reset as well as its own. This keeps ``reg_ack`` from acknowledging an access that the core reset has already discarded.
 

@@ -55,8 +55,10 @@ scheme = "qualified"
 from = ["u_mbist.fail"]
 reason = "fail flags held from the end of a run until the next start, copied once done has crossed"
 
-# bist start enable in the tck domain
+# scan outputs in functional use
 [[crossing]]
-scheme = "synchroniser"
-from = ["test_mode"]
-reason = "outside pin, changed only while the core and register-port resets are asserted"
+scheme = "other"
+from = ["u_reg_port.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a chain that ends in the register port drives its scan_out from clk_reg, and scan_out is read only while the chains shift, when test_mode clocks the register port from clk_core"
