@@ -44,15 +44,13 @@ utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose
 set overflow [routed_overflow [utl::teeStringEnd]]
 
-# antennas
-hold_macro_outputs 0
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-hold_macro_outputs 1
+# Antennas are repaired once the wires are laid. At global route the repair
+# rerouted 4,893 nets after its first diodes and spent over 45 minutes in
+# congestion passes without finishing its first iteration.
 check_placement -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay min -format end -group_path_count 5
-write_stage_report route_global [list "global route overflow $overflow" \
-    "antenna violations at global route [check_antennas]"]
+write_stage_report route_global [list "global route overflow $overflow"]
 write_db $build_dir/route_global.odb
 
 # fill
@@ -74,7 +72,7 @@ detailed_route {*}$route_args
 # A diode needs room, so the fill makes way for each round of antenna repair
 # and goes back before the nets are routed again.
 set round 0
-while {[check_antennas] > 0 && $round < 3} {
+while {[check_antennas] > 0 && $round < 2} {
     remove_fillers
     hold_macro_outputs 0
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
