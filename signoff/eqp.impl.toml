@@ -71,3 +71,9 @@ reason = "scan chains are stitched after placement, and scan_en is low in functi
 [power]
 sources.VDD = [["TopMetal1", 446.520, 527.310], ["TopMetal1", 1246.520, 527.310], ["TopMetal1", 2096.520, 527.310], ["TopMetal1", 2946.520, 527.310], ["TopMetal1", 3796.520, 527.310]]
 sources.VSS = [["TopMetal1", 421.520, 527.310], ["TopMetal1", 1271.520, 527.310], ["TopMetal1", 2121.520, 527.310], ["TopMetal1", 2971.520, 527.310], ["TopMetal1", 3771.520, 527.310]]
+
+# register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reg_addr is a byte address of 32-bit registers, so bits 1 and 0 are ignored, and no register stores write data above bit 26 (the interface specification, register map)"
