@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow from a clean build at the commit named, with the thread count
 pinned. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, in
-the functional mode, with ideal clocks before the clock tree. Records of the runs that decided
-something follow the table.
+the functional mode, with ideal clocks before the clock tree. TNS is the endpoints' total, and hold
+is the worse of the two corners. Slack at global route is read on the router's estimated wires.
+Records of the runs that decided something follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +55,78 @@ something follow the table.
      - 37,828
      -
      - 
+   * - Global route with less of Metal2 and Metal3 held back
+     - 9e4fb7f placement, 04bd7f7 settings
+     - global route
+     -
+     -
+     -
+     - 1,432
+     -
+     -
+   * - Run A, clock tree
+     - 111775f
+     - clock tree
+     - -2.316
+     - -1,924
+     - 0.035
+     -
+     -
+     - 1,796,630
+   * - Run A, route stage
+     - 111775f
+     - global route, stopped in antenna repair
+     - -2.099
+     -
+     -
+     - 1,874
+     -
+     -
+   * - Run B, placement
+     - 9186be7
+     - placement
+     - -1.817
+     - -528
+     - -0.601
+     -
+     -
+     - 1,650,182
+   * - Run B, clock tree
+     - 9186be7
+     - clock tree
+     - -1.560
+     - -831
+     - 0.026
+     -
+     -
+     - 1,805,110
+   * - Run B, route stage, second start
+     - 9186be7, route script 5216251
+     - global route, stopped in antenna repair
+     - -1.544
+     - -110
+     -
+     - 1,755
+     -
+     -
+   * - Clock tree with four-stage macro branches on run B's placement
+     - a5e99f4
+     - clock tree
+     - -1.547
+     - -714
+     - 0.036
+     -
+     -
+     - 1,805,932
+   * - CI placement of the frozen RTL, eight threads
+     - da40f3a
+     - placement
+     - -1.492
+     - -177
+     - -0.590
+     -
+     -
+     - 1,646,679
 
 .. toctree::
    :maxdepth: 1
@@ -61,3 +134,7 @@ something follow the table.
    r01_trial_synthesis
    r02_trial_placement
    r03_trial_global_route
+   r04_routing_resources
+   r05_logic_depth
+   r06_clock_tree
+   r07_first_full_pass
