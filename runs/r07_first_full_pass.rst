@@ -82,7 +82,14 @@ The three timing checks need extracted routing and could not run. The structure 
 unread inputs, the register port's unused address and data bits, now listed with their reason
 (commit 8e213ec). The crossing check found chains 2 to 4 ending in the register port, so that
 ``scan_out`` is driven from ``clk_reg`` in the functional mode, and an entry for ``test_mode`` that
-matched nothing, since ``test_mode`` is held by case analysis in every mode (commit 7d925ef).
+matched nothing, since ``test_mode`` is held by case analysis in every mode. The scan outputs now
+have an entry of their own, ahead of the register port's entries, and the ``test_mode`` entry is
+gone. Judged again on the same database with the corrected configuration::
+
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  crossings    14 of 14 items passed, 208 s
+
+The check of the netlist against the RTL had not finished when this record was written.
 
 Project checks on the clock-tree database
 -----------------------------------------

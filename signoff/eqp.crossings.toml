@@ -12,6 +12,14 @@ from = ["rst_core_n", "rst_reg_n", "trst_n"]
 modes = ["shift", "mbist"]
 reason = "reset synchronisers are bypassed by test_mode, and the resets are held static during shift and memory bist"
 
+# scan outputs in functional use, ahead of the register port's own entries
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a chain that ends in the register port drives its scan_out from clk_reg, and scan_out is read only while the chains shift, when test_mode clocks the register port from clk_core"
+
 # register port, clk_reg to clk_core
 [[crossing]]
 scheme = "synchroniser"
@@ -54,11 +62,3 @@ reason = "start acknowledge and done levels"
 scheme = "qualified"
 from = ["u_mbist.fail"]
 reason = "fail flags held from the end of a run until the next start, copied once done has crossed"
-
-# scan outputs in functional use
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "a chain that ends in the register port drives its scan_out from clk_reg, and scan_out is read only while the chains shift, when test_mode clocks the register port from clk_core"
