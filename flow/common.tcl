@@ -35,7 +35,10 @@ foreach lef $macro_lefs {
 
 # Reads a stage's netlist or database and then sets what needs a linked
 # design: the platform's wire parasitics and the cells that repair must leave
-# alone, which are the clock gates and cells the platform bars.
+# alone, which are the clock gates and cells the platform bars. The smallest
+# buffer is barred too: repair built fanout trees of it at up to 0.9 ns a
+# level, and without it the same placement repaired to a TNS of -106 ns with
+# 71 failing endpoints, where it had left -528 ns and 1,780.
 proc read_design {file} {
     if {[file extension $file] eq ".odb"} {
         read_db $file
@@ -44,7 +47,7 @@ proc read_design {file} {
         link_design eqp
     }
     source $::platform/setRC.tcl
-    set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+    set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 }
 
 # Reads one mode's constraints and stops on any name that matches nothing,

@@ -132,8 +132,8 @@ estimate_parasitics -placement
 repair_design
 
 # setup repair at the slow corner, so that the placed slack shows the logic
-# and not the fanout trees that repair_design builds from the smallest buffer.
-# Three passes still gained 1.3 ns in the last of them, so ten are allowed.
+# and not the fanout trees that repair_design builds. Three passes still
+# gained 1.3 ns in the last of them, so ten are allowed.
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 detailed_placement
