@@ -127,6 +127,15 @@ Records of the runs that decided something follow the table.
      -
      -
      - 1,646,679
+   * - Repair of run B's placement again without sg13g2_buf_1
+     - 9186be7 placement, 14c0413 setting
+     - placement
+     - -2.09
+     - -106
+     -
+     -
+     -
+     -
 
 .. toctree::
    :maxdepth: 1
@@ -138,3 +147,4 @@ Records of the runs that decided something follow the table.
    r05_logic_depth
    r06_clock_tree
    r07_first_full_pass
+   r08_repair_buffers

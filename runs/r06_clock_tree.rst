@@ -45,6 +45,17 @@ and 100)::
 
 The early macro branches are not yet right. After balancing, eight macros are 0.48 to 0.59 ns
 ahead of the registers' mean, but banks 1, 2, 5 and 6 are 0.88 to 1.00 ns ahead and the output
-buffer 0.40 ns, against the specification's 0.5 to 0.7 ns. The branch picks its source and trims
-its two delay stages before the final repair and legalization, and the figures above are measured
-after them. This is open.
+buffer 0.40 ns, against the specification's 0.5 to 0.7 ns. The branch picks the latest source in reach that is
+still ahead of its target, and its two delay stages could add at most about 0.9 ns, which was too
+little where the nearest sources were trunk nodes ahead of the balancing delay.
+
+Commit a5e99f4 gives each branch four stages. The stage of that commit, run on run B's placement on
+four threads, puts every macro inside the window::
+
+    cts: slow  setup  -1.547 ns (tns  -713.732)   hold   0.051 ns
+    cts: fast  setup   0.959 ns (tns     0.000)   hold   0.036 ns
+    PASS clock_skew: 12 of 12 macros clocked 0.5 to 0.7 ns early at the slow corner, slow skew 0.882 ns,
+    insertion 4.302 ns, slow macro lead 0.538 to 0.641 ns, fast skew 0.407 ns, insertion 2.104 ns,
+    fast macro lead 0.219 to 0.301 ns (cts.odb, parasitics estimated from placement)
+
+The first full pass was routed from its own clock tree, with the two-stage branches.

@@ -1,0 +1,32 @@
+Buffers in placement repair
+===========================
+
+After placement of run B (commit 9186be7) the worst paths carried fanout trees of
+``sg13g2_buf_1`` built by ``repair_design``, three levels of 0.6 to 0.9 ns each, and 1x gates
+driving 0.1 to 0.2 pF of wire. A path from the engine's ``mod`` register spent 3.2 ns reaching its
+loads through such a tree, and another 1.9 ns in a second one.
+
+To judge the cell without a new global placement, run B's placed database was read, every buffer
+was removed, and ``repair_design`` and ``repair_timing -setup`` (the sequence and passes of the
+placement stage) were run again with ``sg13g2_buf_1`` barred, on two threads. Slack was read at the
+slow corner on placement parasitics, before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+   * - Stage of commit 9186be7, with ``sg13g2_buf_1``
+     - -2.04
+     - -528
+     - 1,780
+   * - Again without ``sg13g2_buf_1``
+     - -2.09
+     - -106
+     - 71
+
+The worst path moved to the combiner's ``entry_state`` and kept its slack, while almost every
+other failing endpoint was repaired. The flow now bars the cell from every repair (commit
+14c0413). The placement of the frozen RTL with this setting is the CI run of that commit.
