@@ -18,15 +18,21 @@ slow corner on placement parasitics, before and after.
      - WNS (ns)
      - TNS (ns)
      - Failing endpoints
-   * - Stage of commit 9186be7, with ``sg13g2_buf_1``
-     - -2.04
+   * - Stage of commit 9186be7, with ``sg13g2_buf_1`` (stage report)
+     - -1.817
      - -528
      - 1,780
-   * - Again without ``sg13g2_buf_1``
+   * - Same database, read by the script of this run
+     - -2.04
+     -
+     -
+   * - Again without ``sg13g2_buf_1`` (script)
      - -2.09
      - -106
      - 71
 
+The two readings of the same database differ by 0.22 ns, because the script estimates parasitics
+again after reading it, so only the script's figures are compared with each other.
 The worst path moved to the combiner's ``entry_state`` and kept its slack, while almost every
 other failing endpoint was repaired. The flow now bars the cell from every repair (commit
 14c0413). The placement of the frozen RTL with this setting is the CI run of that commit.
