@@ -31,8 +31,8 @@ slow corner on placement parasitics, before and after.
      - -106
      - 71
 
-The two readings of the same database differ by 0.22 ns, because the script estimates parasitics
-again after reading it, so only the script's figures are compared with each other.
+The two readings of the same database differ by 0.22 ns. The cause was not traced, so only the
+script's figures are compared with each other.
 The worst path moved to the combiner's ``entry_state`` and kept its slack, while almost every
 other failing endpoint was repaired. The flow now bars the cell from every repair (commit
 14c0413). The placement of the frozen RTL with this setting is the CI run of that commit.
