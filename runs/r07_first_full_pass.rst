@@ -89,7 +89,18 @@ gone. Judged again on the same database with the corrected configuration::
     PASS  structure    7 of 7 items passed, 43 s
     PASS  crossings    14 of 14 items passed, 208 s
 
-The check of the netlist against the RTL had not finished when this record was written.
+The check of the netlist against the RTL ran for 46 minutes and failed::
+
+    FAIL  rtl          4 of 6 items passed, 2748 s
+            fail registers: 1062 of 13554 registers' next states differ from the RTL: g_engine[0].u_engine.beat[0], ...
+            fail macros: 39 of 3260 macro inputs differ from the RTL: u_soft_out.u_buffer.u_macro/A_ADDR[0], ...
+
+Of the 1,062 registers, 106 are proved or simulated to differ, all in engine 0 (the sample fetch,
+the sequencer's counters and the datapath's operand registers), and 956 have no partner in the
+RTL. Engines 1 and 2, of the same RTL, show no difference. Gate simulation passed all 22 runs on
+this netlist, and the equivalence check proved it equal to the synthesized netlist, so the
+difference lies between synthesis and the RTL as sign-off reads it, or in the check's matching.
+The cause is not yet found, and the item stands in the open list.
 
 Project checks on the clock-tree database
 -----------------------------------------
