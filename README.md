@@ -32,6 +32,7 @@ checks of sign-off have not yet been run to the end on the full design.
 | floorplan, power grid, placement, scan stitching | run on the full design; floorplan and scan checks pass |
 | clock tree | run on the full design; the project's skew check passes with the current flow |
 | gate simulation, equivalence, macros, placement, size, structure, crossings | pass in sign-off on the clock-tree database of run B (structure and crossings after their configuration was corrected) |
+| netlist against the RTL | open: fails on the clock-tree database of run B, 106 registers of engine 0 differ and 956 have no partner; cause not found |
 | slack | open: -1.49 ns after placement, -1.55 ns after the clock tree, against -0.43 ns |
 | detailed routing, GDS, ECO, hand-off views, timing, power, IR, DRC, LVS | not run to the end on the full design |
 
