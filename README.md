@@ -40,8 +40,8 @@ Open items are listed with their figures in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures of the bench, mutants and coverage come from `signoff run --only bench,coverage,mutants` at
-commit 1225091, which has the frozen RTL's units apart from the memory BIST start fix. The layout
+Figures of the bench, mutants and coverage come from `signoff run --only
+lock,design,bench,mutants,coverage` in the CI run of commit 14c0413 (frozen RTL). The layout
 figures come from the runs named in runs/ (table of runs): run B of the first full pass at commit
 9186be7 on six threads, the clock-tree stage of commit a5e99f4 on run B's placement, and the CI
 placement of commit da40f3a on eight threads.
