@@ -136,6 +136,15 @@ Records of the runs that decided something follow the table.
      -
      -
      -
+   * - CI placement of the frozen RTL without sg13g2_buf_1, eight threads
+     - 14c0413
+     - placement
+     - -1.409
+     - -69
+     - -0.590
+     -
+     -
+     - 1,690,667
 
 .. toctree::
    :maxdepth: 1

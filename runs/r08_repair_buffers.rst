@@ -35,4 +35,10 @@ The two readings of the same database differ by 0.22 ns. The cause was not trace
 script's figures are compared with each other.
 The worst path moved to the combiner's ``entry_state`` and kept its slack, while almost every
 other failing endpoint was repaired. The flow now bars the cell from every repair (commit
-14c0413). The placement of the frozen RTL with this setting is the CI run of that commit.
+14c0413). In the CI run of that commit, on eight threads, the frozen RTL placed at -1.409 ns with
+a TNS of -69 ns, where the CI run of commit da40f3a had placed it at -1.492 ns and -177 ns::
+
+    place: slow  setup  -1.409 ns (tns   -68.930)   hold  -0.590 ns
+    place: cells 96696, cell area 1690667 um2, utilization 57.8%
+
+The cell area after placement grew by 2.7%.

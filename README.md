@@ -33,7 +33,7 @@ checks of sign-off have not yet been run to the end on the full design.
 | clock tree | run on the full design; the project's skew check passes with the current flow |
 | gate simulation, equivalence, macros, placement, size, structure, crossings | pass in sign-off on the clock-tree database of run B (structure and crossings after their configuration was corrected) |
 | netlist against the RTL | open: fails on the clock-tree database of run B, 106 registers of engine 0 differ and 956 have no partner; cause not found |
-| slack | open: -1.49 ns after placement, -1.55 ns after the clock tree, against -0.43 ns |
+| slack | open: -1.41 ns after placement, -1.55 ns after the clock tree, against -0.43 ns |
 | detailed routing, GDS, ECO, hand-off views, timing, power, IR, DRC, LVS | not run to the end on the full design |
 
 Open items are listed with their figures in `signoff/pending`.
@@ -44,18 +44,18 @@ Figures of the bench, mutants and coverage come from `signoff run --only
 lock,design,bench,mutants,coverage` in the CI run of commit 14c0413 (frozen RTL). The layout
 figures come from the runs named in runs/ (table of runs): run B of the first full pass at commit
 9186be7 on six threads, the clock-tree stage of commit a5e99f4 on run B's placement, and the CI
-placement of commit da40f3a on eight threads.
+placement of commit 14c0413 on eight threads (`bash .ci/run` passed in 39 minutes).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 117 MHz (8.547 ns) | slow-corner setup -1.492 ns after placement (CI, da40f3a); -1.547 ns after the clock tree and repair (a5e99f4) | runs |
+| clock | 117 MHz (8.547 ns) | slow-corner setup -1.409 ns (TNS -69 ns) after placement (CI, 14c0413); -1.547 ns after the clock tree and repair (a5e99f4, before the buffer change) | runs |
 | hold | met at slow and fast | +0.051 ns slow, +0.036 ns fast after the clock tree (a5e99f4) | runs |
 | cycles per 8PSK burst | at most 5,400 | 4,327 | bench, workload |
 | bursts of the measured frame finished in time | at least 256 | 256 | bench, workload |
 | missed deadlines | 0 | 0 | bench, workload |
 | read latency without contention | at most 5 cycles | 3 cycles, proved | formal proof |
 | cells | about 32,000 planned | 71,781 synthesized (frozen RTL), 104,442 after the clock tree (run B) | synthesis, runs |
-| utilization at the floorplan | 52% | 51.84% (frozen RTL) | floorplan check |
+| utilization at the floorplan | 52% | 51.84% (frozen RTL, CI of 14c0413) | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
 | scan chains | 8 within 5% | 1,757 to 1,758 flip-flops; every chain shifts its pattern out (run B, clock-tree database) | scan-shift script |
 | macro clock lead | 0.5 to 0.7 ns | 0.538 to 0.641 ns at the slow corner, all 12 macros (a5e99f4) | skew script |
