@@ -59,7 +59,21 @@ Antenna repair on the global route then found 968 violations, inserted 1,001 jum
 diodes, and spent 47 minutes in congestion passes of the incremental route of 4,893 nets without
 ending its first iteration. The stage was stopped, and commit ca228bf moves antenna repair after
 detailed routing. The fourth start, with that script, on twelve threads and with at most 30
-detailed-routing passes, is the route of this pass.
+detailed-routing passes, is the route of this pass. Its report after the global route and setup
+repair reads, with hold left to the ECO::
+
+    route_global: slow  setup  -3.037 ns (tns  -139.215)   hold  -0.496 ns
+    route_global: fast  setup   2.301 ns (tns     0.000)   hold  -0.612 ns
+    route_global: cells 104931, cell area 1816075 um2, utilization 62.0%
+    route_global: global route overflow 1755
+
+The repair itself ended at -1.544 ns before the incremental route of the nets it changed, so that
+route cost about 1.5 ns on the worst path, which is not yet explained. Detailed routing started
+after that and was in its first pass when this record was written::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:03:01, memory = 7229.35 (MB).
 
 Sign-off on the clock-tree database
 -----------------------------------
