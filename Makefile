@@ -35,7 +35,7 @@ else \
 fi
 endef
 
-.PHONY: synth units constraints floorplan pdn place groute cts route final gds eco views check check_floorplan signoff early test lint formal model clean
+.PHONY: synth units constraints floorplan pdn place groute cts route_global route final gds eco views check check_floorplan signoff early test lint formal model clean
 
 # synthesis
 # ABC hangs where TMPDIR is long and TERM is unset, as in CI.
@@ -86,8 +86,14 @@ cts: place
 	$(call stage,cts,$(BUILD_DIR)/place.odb $(BACK_END) flow/cts.tcl,$(BUILD_DIR)/cts.odb,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD_DIR)/reports/cts.txt
 
-route: cts
-	$(call stage,route,$(BUILD_DIR)/cts.odb $(BACK_END) flow/route.tcl,$(BUILD_DIR)/route.odb,$(OPENROAD) flow/route.tcl)
+# Global routing with its repair, and detailed routing, are separate stages,
+# so that a change to one restarts from the other's database.
+route_global: cts
+	$(call stage,route_global,$(BUILD_DIR)/cts.odb $(BACK_END) flow/route_global.tcl,$(BUILD_DIR)/route_global.odb,$(OPENROAD) flow/route_global.tcl)
+	@cat $(BUILD_DIR)/reports/route_global.txt
+
+route: route_global
+	$(call stage,route,$(BUILD_DIR)/route_global.odb $(BACK_END) flow/route.tcl,$(BUILD_DIR)/route.odb,$(OPENROAD) flow/route.tcl)
 	@cat $(BUILD_DIR)/reports/route.txt
 
 final: route

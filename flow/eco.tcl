@@ -50,7 +50,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-repair_timing -setup -setup_margin 0.02
+# Setup repair is bounded in passes, so that a layout far from closure still
+# reaches sign-off with what a few passes gain.
+repair_timing -setup -setup_margin 0.02 -max_passes 5
 repair_timing -hold -hold_margin 0.05
 
 # Hold repair can leave a few endpoints. Each data pin among them gets a

@@ -1,0 +1,55 @@
+source flow/common.tcl
+source flow/report.tcl
+
+read_design $build_dir/cts.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_routing_resources
+file mkdir $build_dir/reports
+
+# Reads the total overflow from the last table of the router's summary.
+proc routed_overflow {log} {
+    set overflow 0
+    foreach {line value} [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log] {
+        set overflow $value
+    }
+    return $overflow
+}
+
+# global route
+# Overflow that is left after the router's rounds goes on to detailed
+# routing, which reports what it cannot clear as violations.
+pin_access
+utl::teeStringBegin
+global_route -verbose -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $build_dir/reports/route_congestion.rpt
+set overflow [routed_overflow [utl::teeStringEnd]]
+estimate_parasitics -global_routing
+
+# repair with routed wires
+# Each repair is followed by legalization and an incremental route of the
+# nets that it changed. Hold is not repaired here: after the tree it was met
+# with margin, and on the trial's global route its repair took 40 minutes for
+# 1,810 endpoints, mostly scan inputs whose hold moves again once the wires
+# are extracted. The ECO repairs hold on the extracted routing.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+set overflow [routed_overflow [utl::teeStringEnd]]
+
+# Antennas are repaired once the wires are laid. At global route the repair
+# rerouted 4,893 nets after its first diodes and spent over 45 minutes in
+# congestion passes without finishing its first iteration.
+check_placement -verbose
+estimate_parasitics -global_routing
+report_checks -path_delay min -format end -group_path_count 5
+write_stage_report route_global [list "global route overflow $overflow"]
+write_db $build_dir/route_global.odb
+
