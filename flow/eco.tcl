@@ -50,6 +50,10 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# Slew and capacitance first, since nets that the router detoured round
+# congestion can carry several times their placed load.
+repair_design
+
 # Setup repair is bounded in passes, so that a layout far from closure still
 # reaches sign-off with what a few passes gain.
 repair_timing -setup -setup_margin 0.02 -max_passes 5

@@ -40,6 +40,16 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental -allow_congestion
+
+# The incremental route after setup repair detours some nets round congested
+# tiles. On the first full pass two single-sink nets 150 um long came back
+# with 0.26 pF and a 7 ns slew, and the worst path went from -1.54 to
+# -3.04 ns. Slew and capacitance are therefore repaired once more.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose
 set overflow [routed_overflow [utl::teeStringEnd]]
