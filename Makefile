@@ -110,8 +110,8 @@ eco: final
 	@cat $(BUILD_DIR)/reports/eco.txt
 
 # hand-off views, one session each
-VIEW_INPUTS := $(BUILD_DIR)/final.odb flow/views.tcl $(SDC)
-views: gds
+VIEW_INPUTS := $(BUILD_DIR)/eco.odb flow/views.tcl $(SDC)
+views: eco
 	$(call stage,views_abstract,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp.lef $(BUILD_DIR)/views/eqp.v,VIEW=abstract $(OPENROAD) flow/views.tcl)
 	$(call stage,views_slow,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp_slow.lib $(BUILD_DIR)/views/eqp_slow.spef,VIEW=slow $(OPENROAD) flow/views.tcl)
 	$(call stage,views_typ,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp_typ.lib $(BUILD_DIR)/views/eqp_typ.spef,VIEW=typ $(OPENROAD) flow/views.tcl)
@@ -119,7 +119,7 @@ views: gds
 	$(call stage,views_func,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp_func.sdc,VIEW=func $(OPENROAD) flow/views.tcl)
 	$(call stage,views_shift,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp_shift.sdc,VIEW=shift $(OPENROAD) flow/views.tcl)
 	$(call stage,views_mbist,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp_mbist.sdc,VIEW=mbist $(OPENROAD) flow/views.tcl)
-	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/eqp.gds
+	cp $(BUILD_DIR)/eco.gds $(BUILD_DIR)/views/eqp.gds
 
 # sign-off
 early: place

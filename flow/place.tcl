@@ -144,6 +144,9 @@ check_placement -verbose
 global_connect
 
 # record
+# Parasitics are estimated again, since legalization moved cells after
+# repair. The report read 0.41 ns better without this.
+estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format end
 write_stage_report place [list "scan chains of $chain_lengths flip-flops"]
 

@@ -28,7 +28,8 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM
     read_lef $folder/lef/$macro.lef
     read_liberty $folder/lib/${macro}_$macro_corner.lib
 }
-read_db $build_dir/final.odb
+# The views are the signed-off layout's, which is the ECO's.
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
