@@ -186,7 +186,10 @@ set groups {control engine0 hub engine1 engine2}
 # Flip-flops and the cells that synthesis named keep their unit's path. The
 # cells that logic optimization renamed take the group that most of their
 # neighbours have, over nets of up to 16 pins, until no more cells change.
-set port_pattern {^u_xbar\.g_bank\[(\d+)\]\.}
+# Only the port itself goes to its bank. Each bank's arbiter stays in the hub
+# with its masters, since held at the bank its grant crossed the strip twice
+# in one cycle, out from the requester and back.
+set port_pattern {^u_xbar\.g_bank\[(\d+)\]\.g_\w+\.u_port\.}
 set unnamed {}
 foreach inst $std_cells {
     set name [plain_name $inst]
