@@ -170,9 +170,9 @@ CHECKS_DIR ?= $(BUILD_DIR)/checks
 FAULTS := tests/cases/faults
 export CHECKS_DIR
 
-.PHONY: checks xcheck scan_shift clock_skew power_ratio ir_drop check_faults
+.PHONY: checks xcheck scan_shift clock_skew flat_timing power_ratio ir_drop check_faults
 
-checks: xcheck formal scan_shift clock_skew power_ratio ir_drop
+checks: xcheck formal scan_shift clock_skew flat_timing power_ratio ir_drop
 
 xcheck:
 	python3 scripts/xcheck.py
@@ -182,6 +182,14 @@ scan_shift: eco
 
 clock_skew: eco
 	timeout 1800 $(OPENROAD) scripts/clock_skew.tcl
+
+# The block has one level, so each mode is timed flat on the routed layout.
+flat_timing: eco
+	@status=0; \
+	for mode in $(MODES); do \
+	    MODE=$$mode timeout 1800 $(OPENROAD) scripts/flat_timing.tcl | grep -E "^(flat_timing|PASS|FAIL)" || status=1; \
+	done; \
+	exit $$status
 
 power_ratio: eco
 	python3 scripts/activity.py workload power_virus
@@ -207,5 +215,6 @@ check_faults:
 	$(call fault,xcheck,reg_irq unknown,python3 scripts/xcheck.py $(FAULTS)/xcheck_unreset_irq.sv)
 	$(call fault,scan_shift,chain 5 never shifts,python3 scripts/scan_shift.py $(FAULTS)/scan_enable_open.v)
 	$(call fault,clock_skew,0 of 1 macros,DESIGN_DB=$(FAULTS)/clock_tree_small.def CHECK_SDC=$(FAULTS)/clock_tree_small.sdc $(OPENROAD) scripts/clock_skew.tcl)
+	$(call fault,flat_timing,negative slack,DESIGN_DB=$(FAULTS)/flat_timing_pair.def CHECK_SDC=$(FAULTS)/flat_timing_short_period.sdc $(OPENROAD) scripts/flat_timing.tcl)
 	$(call fault,power_ratio,power_ratio: 1.00,ACTIVITY_DIR=$(FAULTS)/power_weak_virus CHECK_SDC=$(FAULTS)/clock_tree_small.sdc $(OPENROAD) scripts/power_ratio.tcl)
 	$(call fault,ir_drop,lies on no TopMetal1 shape,ACTIVITY_DIR=$(FAULTS)/ir_tap_off_rail IR_SOURCES=$(FAULTS)/ir_tap_off_rail/sources.toml CHECK_SDC=$(FAULTS)/clock_tree_small.sdc $(OPENROAD) scripts/ir_drop.tcl)

@@ -44,12 +44,15 @@ proc write_stage_report {stage {lines {}}} {
 }
 
 # Extracts the routed wires and reads them at both corners, each also written
-# as NAME_CORNER.spef. The kit's rules give nominal wires, and capacitance is
-# moved by 12% up at the slow corner and down at the fast one, as sign-off
+# as NAME_CORNER.spef, with the nominal wires as NAME.spef for the typical
+# power and drop scripts. The kit's rules give nominal wires, and capacitance
+# is moved by 12% up at the slow corner and down at the fast one, as sign-off
 # does. Extraction changes the router's wires, so the database is written
 # first.
 proc read_extracted_parasitics {name} {
     define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build_dir/$name.spef
     foreach {corner scale} {slow 1.12 fast 0.88} {
         extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
         adjust_rc -cc_factor $scale -gndc_factor $scale

@@ -34,11 +34,11 @@ if {[catch {read_constraints $sdc} message]} {
     fail $message
 }
 set_propagated_clock [all_clocks]
-set spef [file rootname $design].spef
-if {[file exists $spef]} {
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-    set parasitics "extracted ([file tail $spef])"
+set spef [file rootname $design]
+if {[file exists ${spef}_slow.spef] && [file exists ${spef}_fast.spef]} {
+    read_spef -corner slow ${spef}_slow.spef
+    read_spef -corner fast ${spef}_fast.spef
+    set parasitics "extracted ([file tail $spef]_slow.spef, [file tail $spef]_fast.spef)"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"

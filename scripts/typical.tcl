@@ -62,8 +62,10 @@ proc read_typical {design} {
     set spef [file rootname $design].spef
     if {[file exists $spef]} {
         read_spef $spef
+        puts "parasitics: extracted, [file tail $spef]"
     } else {
         estimate_parasitics -placement
+        puts "parasitics: estimated from placement, since [file tail $spef] does not exist"
     }
 }
 
