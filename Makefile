@@ -127,9 +127,10 @@ early: place
 
 # The ECO's database and GDS are the ones signed off. Sign-off and the
 # project's checks all run, and the target fails if any of them fails.
+SIGNOFF_FLAGS ?=
 signoff: eco
 	@status=0; \
-	signoff run signoff/eqp.toml || status=1; \
+	signoff run signoff/eqp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

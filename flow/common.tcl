@@ -64,14 +64,18 @@ proc read_constraints {sdc} {
 
 # The flow times the functional mode with scan_en left free, so that placement
 # and repair also see the shift paths and give them hold margin.
-#
-# Repair also works to a slew limit of 0.8 ns, well inside the kit's 2.5 ns.
-# Under the kit's limit alone, placement left 1x gates and 2x buffers driving
-# up to 0.5 pF across the strip at slews of 1.3 to 1.8 ns, and setup repair
-# could not reach them. The limit is the flow's and is not signed off.
 proc read_flow_constraints {} {
     read_constraints constraints/func.sdc
     unset_case_analysis [get_ports scan_en]
+}
+
+# Once the first repair has buffered the long wires under the kit's slew
+# limit of 2.5 ns, repair works to 0.8 ns. Under the kit's limit alone, 1x
+# gates and 2x buffers were left driving up to 0.5 pF at slews of 1.3 to
+# 1.8 ns, out of setup repair's reach. Set before the first repair, the limit
+# shortened the wire buffers' spacing to about 170 um and the strip's long
+# paths lost 0.5 ns. The limit is the flow's and is not signed off.
+proc set_flow_slew_limit {} {
     set_max_transition 0.8 [current_design]
 }
 

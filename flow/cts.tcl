@@ -3,6 +3,7 @@ source flow/report.tcl
 
 read_design $build_dir/place.odb
 read_flow_constraints
+set_flow_slew_limit
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -4,6 +4,7 @@ source flow/report.tcl
 read_design $build_dir/final.odb
 set ::clock_tree_built 1
 read_flow_constraints
+set_flow_slew_limit
 set_routing_resources
 set block [ord::get_db_block]
 file mkdir $build_dir/reports

@@ -137,6 +137,14 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 detailed_placement
+
+# the same repair again at the flow's slew limit
+set_flow_slew_limit
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

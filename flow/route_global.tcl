@@ -4,6 +4,7 @@ source flow/report.tcl
 read_design $build_dir/cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
+set_flow_slew_limit
 set_routing_resources
 file mkdir $build_dir/reports
 
