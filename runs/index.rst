@@ -145,6 +145,60 @@ Records of the runs that decided something follow the table.
      -
      -
      - 1,690,667
+   * - Run C, placement (stage report, stale parasitics)
+     - 0524f44
+     - placement
+     - -1.409
+     - -69
+     - -0.590
+     -
+     -
+     - 1,690,667
+   * - Run C, same database read afresh
+     - 0524f44
+     - placement
+     - -1.821
+     - -137
+     -
+     -
+     -
+     -
+   * - Run C, clock tree
+     - 0524f44
+     - clock tree
+     - -2.702
+     - -267
+     - 0.011
+     -
+     -
+     - 1,844,120
+   * - Run C, global route and repair
+     - 0524f44
+     - global route
+     - -2.475
+     - -264
+     - -0.575
+     - 2,596
+     -
+     - 1,856,852
+   * - Run D, placement with the flow slew limit from the first repair
+     - e5826b5
+     - placement, stopped
+     - -2.298
+     - -81
+     - -0.534
+     -
+     -
+     - 1,899,171
+   * - Run D's global placement, repaired in two phases (script)
+     - e5826b5 placement, a403272 repair
+     - placement
+     - -0.128
+     - -0.1
+     -
+     -
+     -
+     -
 
 .. toctree::
    :maxdepth: 1
@@ -157,3 +211,4 @@ Records of the runs that decided something follow the table.
    r06_clock_tree
    r07_first_full_pass
    r08_repair_buffers
+   r09_slew_and_arbiter
