@@ -56,3 +56,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # layout and lists every miss.
 write_stage_report final [concat [list "antenna violations $antennas" "final check problems [llength $problems]"] \
     [lmap problem $problems {string cat "CHECK " $problem}]]
+
+# picture of the routed layout, drawn without a display
+# The picture is not a check, so a failure to draw it is reported and the
+# stage keeps its results.
+set ::env(QT_QPA_PLATFORM) offscreen
+if {[catch {save_image -resolution 5 $build_dir/final.png} message]} {
+    puts "final: no picture of the routed layout: $message"
+}
