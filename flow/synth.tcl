@@ -37,12 +37,39 @@ if {$units} {
 read_slang {*}$slang_args {*}[dict get $design files]
 hierarchy -check -top $top
 
-if {$units} {
-    synth -top $top -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-} else {
-    synth -top $top -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Arrays are mapped to flip-flops word by word, state machines keep their
+# coding and the optimizations keep don't-care values, so that each register
+# of the RTL stays a flip-flop of its own name and the netlist can be compared
+# with the RTL register by register. Otherwise a shift array is widened into
+# one word, and a register without reset that loads only a constant, or only
+# its neighbour's value, is removed.
+yosys proc
+if {!$units} {
+    flatten
 }
-synth -top $top -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+memory_collect
+memory_map
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+
+# generic gates
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $adder_map
+opt -fast -keepdc
+abc
+opt -fast -keepdc
 
 # register names
 splitnets
@@ -74,7 +101,7 @@ foreach cell $dont_use {
     lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty $cell_lib {*}$dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 # ABC maps for delay against the 8.547 ns clock and adds no buffers, since the
