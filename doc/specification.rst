@@ -101,7 +101,8 @@ Units
      -
 
 The cell counts are those of the frozen RTL synthesized with its hierarchy kept, buffers and ties
-left out. The flat synthesis of the frozen RTL has 71,781 cells. The first plan put the block at
+left out. The flat synthesis of the frozen RTL has 72,082 cells, with every RTL register kept as a
+flip-flop of its own name so that the netlist can be compared with the RTL register by register. The first plan put the block at
 about 33,500 cells, with 7,500 for an engine. The engines came out at about 18,000 cells each,
 because the Levinson recursion, the on-the-fly prefilter and the pipelined 16-state trellis need far
 more registers and adders than that estimate allowed, so the planned size was corrected to the
@@ -476,7 +477,7 @@ and is now fixed. It was sized from the synthesis of the first full pass, 1,520,
 after scan replacement, so the core needs 1,401,775 + 1,520,768 / 0.52 = 4,326,329 um2. Rounded to
 whole rows and sites of a 4:1 strip, the core is 273 rows of 3.78 um by 8,740 sites of 0.48 um,
 4,195.20 by 1,031.94 um. With margins of 24 sites and 3 rows the die is 4,218.24 by 1,054.62 um,
-4.449 mm2. The utilization at the floorplan is 51.95% for that synthesis and 51.84% for the frozen
+4.449 mm2. The utilization at the floorplan is 51.95% for that synthesis and 52.01% for the frozen
 RTL.
 
 The eight banks form two rows of four along the length, the queue row against the north edge and
