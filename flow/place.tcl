@@ -145,6 +145,12 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 detailed_placement
+
+# Legalization moves the repaired cells, which cost 0.49 ns on the frozen
+# RTL, so setup is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

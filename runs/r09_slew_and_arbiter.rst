@@ -103,4 +103,20 @@ flow before, and then again at 0.8 ns. Slack is read after legalization with a f
 The arbiter's move alone takes the placed slack from -1.82 to -0.30 ns, and the second phase at
 the flow's limit to -0.13 ns, inside the -0.43 ns target, for 3.9% more cell area. The flow now
 repairs placement in these two phases and sets the limit for the later stages only after the
-first (commit a403272). Run D2, a clean build of that commit, checks the result in the flow.
+first (commit a403272).
+
+Run D3 is a clean build of commit 64b9384 on six threads, which adds the synthesis that keeps every
+register by name (72,082 cells). Its placement, with both changes in the flow::
+
+    place: slow  setup  -0.475 ns (tns    -8.631)   hold  -0.558 ns
+    place: cells 100879, cell area 1802398 um2, utilization 61.6%
+    place: scan chains of 1763 1763 1763 1763 1763 1763 1763 1763 flip-flops
+
+The second phase ended at +0.012 ns before legalization, which cost 0.49 ns on engine 0's branch
+candidates. The placed slack is 0.045 ns short of the -0.43 ns target.
+
+Read again with a fresh estimate, one more setup repair on run D3's legal placement resized six
+cells and added four buffers, and after a second legalization the placement read -0.004 ns (TNS
+-0.004 ns, script on two threads). The flow now ends placement with that repair (commit
+following 64b9384). Run D3 itself went on to its clock tree with the -0.475 ns placement.
+
