@@ -97,12 +97,14 @@ foreach net [$block getNets] {
     incr touched
 }
 global_route -end_incremental
-set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -verbose 1]
+set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations]
 detailed_route {*}$route_args
 
 # Long rerouted nets can break the antenna rules again.
 set round 0
-while {[check_antennas] > 0 && $round < 3} {
+while {$round < $antenna_rounds && [check_antennas] > 0} {
     hold_macro_outputs 0
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     hold_macro_outputs 1

@@ -23,15 +23,17 @@ check_placement -verbose
 
 # detailed route
 # The router keeps to the layers of the global route, up to TopMetal1. Its
-# number of search and repair passes can be lowered for a trial route.
+# number of search and repair passes, and the rounds of antenna repair, can
+# be lowered for a trial route.
 set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
 set route_args [list -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter $iterations]
 detailed_route {*}$route_args
 
 # A diode needs room, so the fill makes way for each round of antenna repair
 # and goes back before the nets are routed again.
 set round 0
-while {[check_antennas] > 0 && $round < 2} {
+while {$round < $antenna_rounds && [check_antennas] > 0} {
     remove_fillers
     hold_macro_outputs 0
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

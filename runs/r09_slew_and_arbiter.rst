@@ -118,5 +118,5 @@ candidates. The placed slack is 0.045 ns short of the -0.43 ns target.
 Read again with a fresh estimate, one more setup repair on run D3's legal placement resized six
 cells and added four buffers, and after a second legalization the placement read -0.004 ns (TNS
 -0.004 ns, script on two threads). The flow now ends placement with that repair (commit
-following 64b9384). Run D3 itself went on to its clock tree with the -0.475 ns placement.
+54ae422). Run D3 itself went on to its clock tree with the -0.475 ns placement.
 
