@@ -420,23 +420,60 @@ foreach branch $branches {
     $input disconnect
     $input connect $chosen
 }
+
+# A branch that is still behind the target on its earliest source loses
+# stages from its end, one at a time, until it is ahead. Four stages of
+# sg13g2_buf_2 take about 0.4 ns, and on a shorter register tree five macros
+# led by only 0.45 to 0.48 ns with all of them.
+proc remove_stage {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach pin [$output getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin disconnect
+            $pin connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+estimate_parasitics -placement
+set trimmed {}
+foreach branch $branches {
+    set pin [lindex $branch 0]
+    set stages [lrange $branch 1 4]
+    while {[llength $stages] > 0 && [pin_latency $pin slow] > $target} {
+        remove_stage [lindex $stages end]
+        set stages [lrange $stages 0 end-1]
+        estimate_parasitics -placement
+    }
+    lappend trimmed [list $pin $stages]
+}
+
 # Four stages reach about 1.9 ns beyond the branch's own delay, since with two
 # the nearest sources left four banks 0.9 to 1.0 ns early after balancing.
-foreach stage {1 2 3 4} {
+foreach stage {0 1 2 3} {
     set misses [dict create]
     foreach master {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
-        foreach branch $branches {
-            [lindex $branch $stage] swapMaster [[ord::get_db] findMaster $master]
+        foreach branch $trimmed {
+            lassign $branch pin stages
+            if {$stage < [llength $stages]} {
+                [lindex $stages $stage] swapMaster [[ord::get_db] findMaster $master]
+            }
         }
         estimate_parasitics -placement
-        foreach branch $branches {
-            set pin [lindex $branch 0]
+        foreach branch $trimmed {
+            lassign $branch pin stages
             dict lappend misses $pin [list $master [expr {abs([pin_latency $pin slow] - $target)}]]
         }
     }
-    foreach branch $branches {
-        set master [lindex [lsort -real -index 1 [dict get $misses [lindex $branch 0]]] 0 0]
-        [lindex $branch $stage] swapMaster [[ord::get_db] findMaster $master]
+    foreach branch $trimmed {
+        lassign $branch pin stages
+        if {$stage < [llength $stages]} {
+            set master [lindex [lsort -real -index 1 [dict get $misses $pin]] 0 0]
+            [lindex $stages $stage] swapMaster [[ord::get_db] findMaster $master]
+        }
     }
 }
 detailed_placement
@@ -466,11 +503,12 @@ foreach clock {clk_core clk_reg tck} {
             [tcl::mathfunc::min {*}$times] [expr {1e9 * [dict get $means $corner]}] [tcl::mathfunc::max {*}$times] [llength $times]]
     }
 }
-foreach branch $branches {
-    set pin [lindex $branch 0]
-    lappend lines [format "macro clock early %.3f ns slow, %.3f ns fast: %s" \
+foreach branch $trimmed {
+    lassign $branch pin stages
+    set masters [lmap stage $stages {[$stage getMaster] getName}]
+    lappend lines [format "macro clock early %.3f ns slow, %.3f ns fast: %s (stages %s)" \
         [expr {$register_latency - [pin_latency $pin slow]}] \
-        [expr {$fast_latency - [pin_latency $pin fast]}] [file dirname $pin]]
+        [expr {$fast_latency - [pin_latency $pin fast]}] [file dirname $pin] [expr {[llength $masters] ? [join $masters {, }] : "none"}]]
 }
 report_cts
 write_stage_report cts $lines
