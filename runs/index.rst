@@ -199,6 +199,51 @@ Records of the runs that decided something follow the table.
      -
      -
      -
+   * - Run D3, placement
+     - 64b9384
+     - placement
+     - -0.475
+     - -8.6
+     - -0.558
+     -
+     -
+     - 1,802,398
+   * - Run D3, clock tree
+     - 64b9384
+     - clock tree
+     - -0.440
+     - -38
+     - 0.006
+     -
+     -
+     - 1,951,456
+   * - Run D3, global route and repair
+     - 64b9384
+     - global route, stopped
+     - -2.289
+     - -99
+     - -0.695
+     - 16,387
+     -
+     - 1,974,521
+   * - Run C, detailed route, first pass
+     - 0524f44
+     - detailed route, restarted with two passes
+     -
+     -
+     -
+     - 2,596
+     - 144,622
+     -
+   * - CI placement with the final repair on the legal placement, eight threads
+     - d70f71b
+     - placement
+     - 0.047
+     - 0
+     - -0.558
+     -
+     -
+     - 1,802,474
 
 .. toctree::
    :maxdepth: 1
@@ -212,3 +257,4 @@ Records of the runs that decided something follow the table.
    r07_first_full_pass
    r08_repair_buffers
    r09_slew_and_arbiter
+   r10_routability
