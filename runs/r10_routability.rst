@@ -74,6 +74,17 @@ sixth as much (1,622 after the extra iterations).
 
 Not run: detailed routing, the final stage, GDS and sign-off of run D3.
 
+Macro clock lead
+----------------
+
+Run D3's clock tree led five macros by only 0.445 to 0.484 ns against 0.5 to 0.7 ns (soft_out,
+banks 0, 1, 4 and 7). The tree script now drops a branch's last delay stages while the branch is
+behind its target (commit d70f71b). Run on run D3's placement on four threads, it took bank 4 from
+0.463 to 0.571 ns, and left soft_out at 0.452, bank 0 at 0.445, bank 1 at 0.467 and bank 7 at
+0.464 ns, with setup at -0.440 ns (TNS -36.5 ns). Those four branches kept all four stages, with
+a delay cell among them, so their lead was on target when the stages were chosen and moved later
+in the stage. The stage report now names each branch's stages, to find where.
+
 Next
 ----
 
