@@ -1,4 +1,5 @@
 source flow/common.tcl
+source scripts/stage_design.tcl
 
 proc fail {message} {
     puts "FAIL clock_skew: $message"
@@ -6,26 +7,7 @@ proc fail {message} {
 }
 
 # database with a clock tree
-set design ""
-if {[info exists ::env(DESIGN_DB)]} {
-    set design $::env(DESIGN_DB)
-} else {
-    foreach stage {eco final route cts} {
-        if {[file exists $build_dir/$stage.odb]} {
-            set design $build_dir/$stage.odb
-            break
-        }
-    }
-}
-if {$design eq "" || ![file exists $design]} {
-    fail "no database with a clock tree ($build_dir/eco.odb, final.odb, route.odb or cts.odb): run make cts first"
-}
-if {[file extension $design] eq ".def"} {
-    read_def $design
-    source $platform/setRC.tcl
-} else {
-    read_design $design
-}
+set design [read_stage_design {eco final route cts} "database with a clock tree"]
 
 # timing of the functional mode with the tree propagated
 set ::clock_tree_built 1

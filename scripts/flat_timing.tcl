@@ -1,4 +1,5 @@
 source flow/common.tcl
+source scripts/stage_design.tcl
 
 proc fail {message} {
     puts "FAIL flat_timing: $message"
@@ -10,26 +11,7 @@ proc fail {message} {
 puts "flat_timing: 1 level (eqp), timed flat"
 
 # routed database
-set design ""
-if {[info exists ::env(DESIGN_DB)]} {
-    set design $::env(DESIGN_DB)
-} else {
-    foreach stage {eco final} {
-        if {[file exists $build_dir/$stage.odb]} {
-            set design $build_dir/$stage.odb
-            break
-        }
-    }
-}
-if {$design eq "" || ![file exists $design]} {
-    fail "no routed database ($build_dir/eco.odb or final.odb): run make eco first"
-}
-if {[file extension $design] eq ".def"} {
-    read_def $design
-    source $platform/setRC.tcl
-} else {
-    read_design $design
-}
+set design [read_stage_design {eco final} "routed database"]
 
 # one mode, with the tree propagated
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
