@@ -100,7 +100,7 @@ global_route -end_incremental
 set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter $iterations]
-detailed_route {*}$route_args
+set violations [detailed_route_counted {*}$route_args]
 
 # Long rerouted nets can break the antenna rules again.
 set round 0
@@ -108,7 +108,7 @@ while {$round < $antenna_rounds && [check_antennas] > 0} {
     hold_macro_outputs 0
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     hold_macro_outputs 1
-    detailed_route {*}$route_args
+    set violations [detailed_route_counted {*}$route_args]
     incr round
 }
 
@@ -118,9 +118,6 @@ global_connect
 check_placement -verbose
 
 # record
-set channel [open $build_dir/reports/eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
 set antennas [check_antennas -report_file $build_dir/reports/eco_antennas.rpt]
 if {![design_is_routed]} {
     error "the design has unrouted nets"

@@ -60,3 +60,17 @@ proc read_extracted_parasitics {name} {
         read_spef -corner $corner $::build_dir/${name}_$corner.spef
     }
 }
+
+# Runs the detailed router and returns its own count of violations after its
+# last pass, or "unknown" where it printed none. The report file that it
+# writes lists at most 10,000 of a type.
+proc detailed_route_counted {args} {
+    utl::teeStringBegin
+    detailed_route {*}$args
+    set log [utl::teeStringEnd]
+    set count unknown
+    foreach {line value} [regexp -all -inline -line {Number of violations = (\d+)} $log] {
+        set count $value
+    }
+    return $count
+}

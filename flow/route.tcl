@@ -28,7 +28,7 @@ check_placement -verbose
 set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
 set route_args [list -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter $iterations]
-detailed_route {*}$route_args
+set violations [detailed_route_counted {*}$route_args]
 
 # A diode needs room, so the fill makes way for each round of antenna repair
 # and goes back before the nets are routed again.
@@ -40,14 +40,11 @@ while {$round < $antenna_rounds && [check_antennas] > 0} {
     hold_macro_outputs 1
     filler_placement $fill_cells
     global_connect
-    detailed_route {*}$route_args
+    set violations [detailed_route_counted {*}$route_args]
     incr round
 }
 
 # record
-set channel [open $build_dir/reports/route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
 set antennas [check_antennas -report_file $build_dir/reports/route_antennas.rpt]
 if {![design_is_routed]} {
     error "the design has unrouted nets"
