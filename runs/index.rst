@@ -244,6 +244,15 @@ Records of the runs that decided something follow the table.
      -
      -
      - 1,802,474
+   * - Run C, route with two passes, final stage and GDS
+     - 0524f44
+     - GDS
+     - -7.366
+     - -3,070
+     - -0.523
+     - 2,596
+     - 70,659
+     - 1,856,852
 
 .. toctree::
    :maxdepth: 1
@@ -258,3 +267,4 @@ Records of the runs that decided something follow the table.
    r08_repair_buffers
    r09_slew_and_arbiter
    r10_routability
+   r11_first_routed_pass
