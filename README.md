@@ -22,9 +22,10 @@ placed the frozen RTL at +0.047 ns of slow-corner setup with no failing endpoint
 open problem. The current flow overflows global routing by 9,586 (run D3), almost all of it in the
 south part of the band over engines 0 and 1, where the combining banks' buses pass the path
 memories. A run of the earlier flow (run C, commit 0524f44) was routed with two detailed-routing
-passes to reach the final stage and GDS; it carries 144,622 router violations after its first
-pass. No routed database has been judged by sign-off in full, and the ECO, the hand-off views
-and `make signoff` on the ECO's database have not been run on the full design.
+passes to reach the final stage and GDS ([routed picture](runs/route.png)); it carries 70,659
+router violations and 786 antenna violations. No routed database has been judged by sign-off in
+full, and the ECO, the hand-off views and `make signoff` on the ECO's database have not been run
+on the full design.
 
 | item | state |
 |---|---|
@@ -38,7 +39,7 @@ and `make signoff` on the ECO's database have not been run on the full design.
 | floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement meets timing (+0.047 ns, CI of d70f71b) |
 | clock tree | run on the full design; 5 of 12 macros lead by 0.445 to 0.484 ns in run D3, and 4 of 12 with the tree script of d70f71b on the same placement, against 0.5 to 0.7 ns |
 | global routing | open: overflow 9,586 in run D3 (current flow), 2,596 in run C (earlier flow) |
-| detailed routing, GDS | run C only, with two router passes and no antenna repair |
+| detailed routing, GDS | run C only (earlier flow), two router passes, no antenna repair: 70,659 router violations, slow setup -7.37 ns on the unfinished route |
 | ECO, hand-off views, timing, power, IR, DRC and LVS in sign-off | not run on a routed full design |
 
 Open items are listed with their figures in `signoff/pending`.
