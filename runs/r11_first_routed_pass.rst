@@ -41,5 +41,49 @@ figures rest on a route with 70,659 open violations and say little about the des
 picture of the routed layout is ``runs/route.png``.
 
 The ECO was started by ``make signoff`` and stopped within minutes, so that sign-off could judge
-the final database (``signoff run signoff/eqp.toml -D stage=final``) in the remaining time. Not
-run on this pass: the ECO, the hand-off views, and ``make signoff`` on the ECO's database.
+the final database in the remaining time. Not run on this pass: the ECO, the hand-off views, and
+``make signoff`` on the ECO's database.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/eqp.toml -D stage=final -j 8 --record`` was started on the final database
+and GDS. The checks that had reported when this record was written::
+
+    PASS  lock, design, size, bench, structure, placement, grid, crossings, coverage, equiv,
+          parasitics, corners
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 786 nets break an antenna rule ... (ratio 332.46, at most 200.00)
+    FAIL  electrical   3 of 28 items passed
+            fail slew/func/slow_1p08V_125C: 1236 pins over; worst _093141_/C 4.902 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 461 pins over; worst fanout18979/X 985.9 fF (at most 600)
+            fail fanout/func/slow_1p08V_125C: 4 pins over; worst clkbuf_0__055474_/X 16 (at most 8)
+    FAIL  slack        41 of 57 items passed
+            fail setup/func/slow_1p08V_125C: -7.3656 ns ... 1662 of 30400 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.20708 ns ... 148 of 30248 endpoints miss
+            fail hold/shift/fast_1p32V_m40C: -0.24594 ns ... 245 of 30394 endpoints miss
+            fail recovery/shift/slow_1p08V_125C: -0.65588 ns ... 15 of 2306 endpoints miss
+
+The four clock buffers at fanout 16 (``clkbuf_0_*``, the tree builder's roots) are not yet
+traced. The rest (rtl, gatesim, mutants, routing, power, ir, drc, lvs, clocks, sdc, constrained,
+exceptions, macros, goals, faults, record) were still running.
+
+Project checks on the final database
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Four-state reset
+     - PASS: 0 of 8 control outputs unknown over 668 core cycles after reset
+   * - Scan shift
+     - PASS: lengths 1758 1758 1758 1758 1757 1757 1757 1757, spread 0.1%, every chain shifts its
+       pattern out on the routed netlist
+   * - Clock skew and macro lead
+     - FAIL: 3 of 12 macros 0.5 to 0.7 ns early at the slow corner (0.468 to 0.931 ns), register
+       skew 1.399 ns, insertion 4.760 ns, on extracted wires
+   * - Flat timing, one level
+     - FAIL: func slow setup -7.366 ns, hold -0.523 ns slow and -0.193 ns fast; shift slow setup
+       -0.656 ns, hold -0.522 ns
