@@ -23,9 +23,11 @@ open problem. The current flow overflows global routing by 9,586 (run D3), almos
 south part of the band over engines 0 and 1, where the combining banks' buses pass the path
 memories. A run of the earlier flow (run C, commit 0524f44) was routed with two detailed-routing
 passes to reach the final stage and GDS ([routed picture](runs/route.png)); it carries 70,659
-router violations and 786 antenna violations. No routed database has been judged by sign-off in
-full, and the ECO, the hand-off views and `make signoff` on the ECO's database have not been run
-on the full design.
+router violations and 786 antenna violations. Sign-off was started on that final database: lock, design, size, bench,
+structure, placement, grid, crossings, coverage, equivalence, parasitics and corners passed, and
+antenna (786 nets), electrical and slack (setup -7.37 ns, hold -0.21 ns fast) failed; its other
+checks had not reported when this was written (runs, record First routed pass). The ECO, the
+hand-off views and `make signoff` on the ECO's database have not been run on the full design.
 
 | item | state |
 |---|---|
@@ -40,7 +42,8 @@ on the full design.
 | clock tree | run on the full design; 5 of 12 macros lead by 0.445 to 0.484 ns in run D3, and 4 of 12 with the tree script of d70f71b on the same placement, against 0.5 to 0.7 ns |
 | global routing | open: overflow 9,586 in run D3 (current flow), 2,596 in run C (earlier flow) |
 | detailed routing, GDS | run C only (earlier flow), two router passes, no antenna repair: 70,659 router violations, slow setup -7.37 ns on the unfinished route |
-| ECO, hand-off views, timing, power, IR, DRC and LVS in sign-off | not run on a routed full design |
+| sign-off of a routed database | run C's final database: 12 checks pass, antenna, electrical and slack fail, the rest were running |
+| ECO, hand-off views, `make signoff` | not run on the full design |
 
 Open items are listed with their figures in `signoff/pending`.
 
@@ -61,7 +64,7 @@ minutes on a clean checkout). Layout figures come from the runs named in runs/ (
 | cells | about 32,000 planned | 72,082 synthesized (frozen RTL, registers kept), 108,189 after the clock tree (run D3) | synthesis, runs |
 | utilization at the floorplan | 52% | 52.01% (CI, d70f71b) | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
-| scan chains | 8 within 5% | 1,763 flip-flops each (CI, d70f71b); shift simulation passed on run B's clock-tree database, not yet on a routed one | floorplan check, scan-shift script |
+| scan chains | 8 within 5% | 1,763 flip-flops each (CI, d70f71b); every chain shifts its pattern out on run C's routed netlist (1,757 to 1,758) | floorplan check, scan-shift script |
 | macro clock lead | 0.5 to 0.7 ns | 0.445 to 0.571 ns at the slow corner, 8 of 12 in range (tree script of d70f71b on run D3's placement) | runs |
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% | sign-off |
 | coverage | 90% lines and branches | 99.5%, 99.4% | sign-off |
