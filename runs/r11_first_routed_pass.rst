@@ -51,7 +51,9 @@ Sign-off of the final database
 and GDS. The checks that had reported when this record was written::
 
     PASS  lock, design, size, bench, structure, placement, grid, crossings, coverage, equiv,
-          parasitics, corners
+          parasitics, corners, exceptions, constrained, sdc, macros
+    FAIL  clocks       24 of 27 items passed
+            fail slew/func/typ_1p20V_25C: 502.4 ps (at most 150), u_xbar.g_bank[4].priority_mask[2]$_DFFE_PN0P_/CLK; 157 of 14140 pins over
     FAIL  antenna      0 of 1 items passed
             fail nets: 786 nets break an antenna rule ... (ratio 332.46, at most 200.00)
     FAIL  electrical   3 of 28 items passed
@@ -65,8 +67,8 @@ and GDS. The checks that had reported when this record was written::
             fail recovery/shift/slow_1p08V_125C: -0.65588 ns ... 15 of 2306 endpoints miss
 
 The four clock buffers at fanout 16 (``clkbuf_0_*``, the tree builder's roots) are not yet
-traced. The rest (rtl, gatesim, mutants, routing, power, ir, drc, lvs, clocks, sdc, constrained,
-exceptions, macros, goals, faults, record) were still running.
+traced. The rest (rtl, gatesim, mutants, routing, power, ir, drc, lvs, goals, faults, record) were still
+running.
 
 Project checks on the final database
 ------------------------------------
@@ -86,4 +88,4 @@ Project checks on the final database
        skew 1.399 ns, insertion 4.760 ns, on extracted wires
    * - Flat timing, one level
      - FAIL: func slow setup -7.366 ns, hold -0.523 ns slow and -0.193 ns fast; shift slow setup
-       -0.656 ns, hold -0.522 ns
+       -0.656 ns, hold -0.522 ns; mbist slow setup -7.366 ns, hold -0.522 ns

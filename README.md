@@ -24,8 +24,9 @@ south part of the band over engines 0 and 1, where the combining banks' buses pa
 memories. A run of the earlier flow (run C, commit 0524f44) was routed with two detailed-routing
 passes to reach the final stage and GDS ([routed picture](runs/route.png)); it carries 70,659
 router violations and 786 antenna violations. Sign-off was started on that final database: lock, design, size, bench,
-structure, placement, grid, crossings, coverage, equivalence, parasitics and corners passed, and
-antenna (786 nets), electrical and slack (setup -7.37 ns, hold -0.21 ns fast) failed; its other
+structure, placement, grid, crossings, coverage, equivalence, parasitics, corners, exceptions,
+constrained, sdc and macros passed, and antenna (786 nets), electrical, clocks and slack (setup
+-7.37 ns, hold -0.21 ns fast) failed; its other
 checks had not reported when this was written (runs, record First routed pass). The ECO, the
 hand-off views and `make signoff` on the ECO's database have not been run on the full design.
 
@@ -42,7 +43,7 @@ hand-off views and `make signoff` on the ECO's database have not been run on the
 | clock tree | run on the full design; 5 of 12 macros lead by 0.445 to 0.484 ns in run D3, and 4 of 12 with the tree script of d70f71b on the same placement, against 0.5 to 0.7 ns |
 | global routing | open: overflow 9,586 in run D3 (current flow), 2,596 in run C (earlier flow) |
 | detailed routing, GDS | run C only (earlier flow), two router passes, no antenna repair: 70,659 router violations, slow setup -7.37 ns on the unfinished route |
-| sign-off of a routed database | run C's final database: 12 checks pass, antenna, electrical and slack fail, the rest were running |
+| sign-off of a routed database | run C's final database: 16 checks pass, antenna, electrical, clocks and slack fail, the rest were running |
 | ECO, hand-off views, `make signoff` | not run on the full design |
 
 Open items are listed with their figures in `signoff/pending`.
