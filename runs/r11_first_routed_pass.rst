@@ -51,7 +51,8 @@ Sign-off of the final database
 and GDS. The checks that had reported when this record was written::
 
     PASS  lock, design, size, bench, structure, placement, grid, crossings, coverage, equiv,
-          parasitics, corners, exceptions, constrained, sdc, macros
+          parasitics, corners, exceptions, constrained, sdc, macros, gatesim (22 of 22 runs
+          on the final netlist, memory BIST of all 12 macros among them), power
     FAIL  clocks       24 of 27 items passed
             fail slew/func/typ_1p20V_25C: 502.4 ps (at most 150), u_xbar.g_bank[4].priority_mask[2]$_DFFE_PN0P_/CLK; 157 of 14140 pins over
     FAIL  antenna      0 of 1 items passed
@@ -67,8 +68,7 @@ and GDS. The checks that had reported when this record was written::
             fail recovery/shift/slow_1p08V_125C: -0.65588 ns ... 15 of 2306 endpoints miss
 
 The four clock buffers at fanout 16 (``clkbuf_0_*``, the tree builder's roots) are not yet
-traced. The rest (rtl, gatesim, mutants, routing, power, ir, drc, lvs, goals, faults, record) were still
-running.
+traced. The rest (rtl, mutants, routing, ir, drc, lvs, goals, faults, record) were still running.
 
 Project checks on the final database
 ------------------------------------

@@ -25,7 +25,7 @@ memories. A run of the earlier flow (run C, commit 0524f44) was routed with two 
 passes to reach the final stage and GDS ([routed picture](runs/route.png)); it carries 70,659
 router violations and 786 antenna violations. Sign-off was started on that final database: lock, design, size, bench,
 structure, placement, grid, crossings, coverage, equivalence, parasitics, corners, exceptions,
-constrained, sdc and macros passed, and antenna (786 nets), electrical, clocks and slack (setup
+constrained, sdc, macros, gate simulation (22 of 22 runs on the final netlist) and power passed, and antenna (786 nets), electrical, clocks and slack (setup
 -7.37 ns, hold -0.21 ns fast) failed; its other
 checks had not reported when this was written (runs, record First routed pass). The ECO, the
 hand-off views and `make signoff` on the ECO's database have not been run on the full design.
@@ -43,7 +43,7 @@ hand-off views and `make signoff` on the ECO's database have not been run on the
 | clock tree | run on the full design; 5 of 12 macros lead by 0.445 to 0.484 ns in run D3, and 4 of 12 with the tree script of d70f71b on the same placement, against 0.5 to 0.7 ns |
 | global routing | open: overflow 9,586 in run D3 (current flow), 2,596 in run C (earlier flow) |
 | detailed routing, GDS | run C only (earlier flow), two router passes, no antenna repair: 70,659 router violations, slow setup -7.37 ns on the unfinished route |
-| sign-off of a routed database | run C's final database: 16 checks pass, antenna, electrical, clocks and slack fail, the rest were running |
+| sign-off of a routed database | run C's final database: 18 checks pass, antenna, electrical, clocks and slack fail, the rest were running |
 | ECO, hand-off views, `make signoff` | not run on the full design |
 
 Open items are listed with their figures in `signoff/pending`.
@@ -72,7 +72,7 @@ minutes on a clean checkout). Layout figures come from the runs named in runs/ (
 | power virus over workload | at least 1.3 | 1.37 (clock-tree database of commit 111775f, typical corner, measured enable levels) | power-ratio script |
 | global route overflow | none | 9,586 after the router's iterations, 16,387 after repair (run D3) | runs |
 | static IR drop at 1.25 times, each activity | 24 mV | 14.0 mV worst (memory BIST) on the unrouted clock-tree database of commit 111775f; not measured on a routed database | IR script |
-| memory BIST on all 12 macros | pass | pass on the RTL and on the clock-tree netlist of run B (gate simulation) | bench, sign-off |
+| memory BIST on all 12 macros | pass | pass on the RTL and on run C's routed final netlist (gate simulation) | bench, sign-off |
 
 ## Building
 
