@@ -269,13 +269,12 @@ foreach group $groups {
 }
 set group_ux(engine2) $core_ux
 
-# path memories and output buffer
-# Each sits in the south part of the band, turned so that its pins face north
-# to its own logic. It stands 120 um clear of the combining banks, which leaves
-# their ports and the wires to the hub a corridor. Against the ports' strip it
-# left them 30 um, and global routing overflowed there more than twice as much.
-set memory_clearance 120.0
-set memory_y [expr {$core_ly + ceil(($band_bottom + $memory_clearance - $core_ly) / $row_height) * $row_height}]
+# path memories
+# Each lies along the south edge of its engine's region, turned so that its
+# pins face north to the trellis. Placed higher, it split the engine's logic
+# in two, and nets between the parts could cross it only on TopMetal1: that
+# was three quarters of the overflow of a global route at placement.
+set memory_y [expr {$core_ly + ceil(($band_bottom + $port_depth + $halo - $core_ly) / $row_height) * $row_height}]
 foreach inst [macros_of $block $path_master] {
     if {![regexp $engine_pattern [plain_name $inst] -> engine]} {
         error "path memory [plain_name $inst] belongs to no engine"
@@ -290,19 +289,19 @@ foreach engine {0 1 2} {
     set x [expr {min($x, $core_ux - $path_width - (2 - $engine) * ($path_width + 2.0 * $halo))}]
     place_at $inst $x $memory_y MX
     set previous_ux [expr {$x + $path_width}]
-    set path_x($engine) $x
 }
+
+# output buffer
+# It takes the west end of the output pin channel, under the band, with its
+# pins facing north to soft_out. The stream pins use the rest of the channel.
 set channel_lx [expr {$core_lx + 2.0 * $bank_width + $side_gap}]
 set channel_ux [expr {$channel_lx + $channel}]
-set inst [lindex [macros_of $block $buffer_master] 0]
-set west_room [expr {$channel_lx - $group_lx(hub)}]
-set east_room [expr {$group_ux(hub) - $channel_ux}]
-if {$west_room >= $east_room} {
-    set x [expr {max($channel_lx - $halo - $buffer_width, $path_x(0) + $path_width + 2.0 * $halo)}]
-} else {
-    set x [expr {min($channel_ux + $halo, $path_x(1) - 2.0 * $halo - $buffer_width)}]
+set buffer_x [expr {$channel_lx + 2.0 * $halo}]
+set buffer_y [expr {$core_ly + floor(($band_bottom - $halo - $buffer_height - $core_ly) / $row_height) * $row_height}]
+if {$buffer_y < $core_ly + $halo || $channel < $buffer_width + 4.0 * $halo + $channel_min / 2.0} {
+    error [format "the output pin channel (%.2f um) cannot hold the output buffer" $channel]
 }
-place_at $inst $x $memory_y MX
+place_at [lindex [macros_of $block $buffer_master] 0] $buffer_x $buffer_y MX
 
 # rows clear of the macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
@@ -420,7 +419,7 @@ if {$channel_pins} {
     set stream_ux [expr {$channel_ux + 200.0}]
 }
 place_row_of_pins $north $stream_layer north $stream_lx $stream_ux $die_height
-place_row_of_pins $south $stream_layer south $stream_lx $stream_ux 0.0
+place_row_of_pins $south $stream_layer south [expr {max($stream_lx, $buffer_x + $buffer_width + $halo)}] $stream_ux 0.0
 place_row_of_pins $west Metal3 west [expr {$band_bottom + $port_depth}] [expr {$band_top - $port_depth}] 0.0
 
 # record
