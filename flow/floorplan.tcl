@@ -270,17 +270,23 @@ foreach group $groups {
 set group_ux(engine2) $core_ux
 
 # path memories
-# Each lies along the south edge of its engine's region, turned so that its
-# pins face north to the trellis. Placed higher, it split the engine's logic
-# in two, and nets between the parts could cross it only on TopMetal1: that
-# was three quarters of the overflow of a global route at placement.
-set memory_y [expr {$core_ly + ceil(($band_bottom + $port_depth + $halo - $core_ly) / $row_height) * $row_height}]
+# Each stands 120 um clear of the combining banks' port strip, turned so that
+# its pins face north to the trellis. The engine's logic stays north of it:
+# cells south of a memory reach the rest of the engine only over it, on
+# TopMetal1, which was three quarters of the overflow of a global route at
+# placement. The strip below is kept free of cells instead, as a corridor
+# for the buses between the combining banks and the hub. Against the strip,
+# the memory took the place of that corridor and the overflow grew from
+# 3,776 to 20,112.
+set memory_clearance 120.0
+set memory_y [expr {$core_ly + ceil(($band_bottom + $memory_clearance - $core_ly) / $row_height) * $row_height}]
 foreach inst [macros_of $block $path_master] {
     if {![regexp $engine_pattern [plain_name $inst] -> engine]} {
         error "path memory [plain_name $inst] belongs to no engine"
     }
     set path_memory($engine) $inst
 }
+set corridor_y [expr {$core_ly + floor(($band_bottom + $port_depth - $core_ly) / $row_height + 1e-6) * $row_height}]
 set previous_ux $core_lx
 foreach engine {0 1 2} {
     set inst $path_memory($engine)
@@ -289,6 +295,9 @@ foreach engine {0 1 2} {
     set x [expr {min($x, $core_ux - $path_width - (2 - $engine) * ($path_width + 2.0 * $halo))}]
     place_at $inst $x $memory_y MX
     set previous_ux [expr {$x + $path_width}]
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - round($halo * $dbu)}] [expr {round($corridor_y * $dbu)}] \
+        [expr {[$box xMax] + round($halo * $dbu)}] [expr {[$box yMin] - round($halo * $dbu)}]
 }
 
 # output buffer
