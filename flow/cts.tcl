@@ -421,6 +421,13 @@ foreach branch $branches {
     $input connect $chosen
 }
 
+# The registers' mean arrival moves once the branches leave the taps, by
+# 56 ps on the last full run, so the target is measured again. Held at its
+# first value, every lead came out short of 0.6 ns by that much, and four
+# branches ended below 0.5 ns.
+estimate_parasitics -placement
+set target [expr {[mean_clock_arrival clk_core slow] - $early_target}]
+
 # A branch that is still behind the target on its earliest source loses
 # stages from its end, one at a time, until it is ahead. Four stages of
 # sg13g2_buf_2 take about 0.4 ns, and on a shorter register tree five macros

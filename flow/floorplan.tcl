@@ -271,13 +271,11 @@ set group_ux(engine2) $core_ux
 
 # path memories
 # Each stands 120 um clear of the combining banks' port strip, turned so that
-# its pins face north to the trellis. The engine's logic stays north of it:
-# cells south of a memory reach the rest of the engine only over it, on
-# TopMetal1, which was three quarters of the overflow of a global route at
-# placement. The strip below is kept free of cells instead, as a corridor
-# for the buses between the combining banks and the hub. Against the strip,
-# the memory took the place of that corridor and the overflow grew from
-# 3,776 to 20,112.
+# its pins face north to the trellis. The engine's logic stays north of it
+# (see the regions below), and the strip under it is left to the buses
+# between the combining banks and the hub. Against the port strip, the
+# memory took the place of that corridor and a global route at placement
+# overflowed by 20,112 against 3,776.
 set memory_clearance 120.0
 set memory_y [expr {$core_ly + ceil(($band_bottom + $memory_clearance - $core_ly) / $row_height) * $row_height}]
 foreach inst [macros_of $block $path_master] {
@@ -286,7 +284,6 @@ foreach inst [macros_of $block $path_master] {
     }
     set path_memory($engine) $inst
 }
-set corridor_y [expr {$core_ly + floor(($band_bottom + $port_depth - $core_ly) / $row_height + 1e-6) * $row_height}]
 set previous_ux $core_lx
 foreach engine {0 1 2} {
     set inst $path_memory($engine)
@@ -295,9 +292,6 @@ foreach engine {0 1 2} {
     set x [expr {min($x, $core_ux - $path_width - (2 - $engine) * ($path_width + 2.0 * $halo))}]
     place_at $inst $x $memory_y MX
     set previous_ux [expr {$x + $path_width}]
-    set box [$inst getBBox]
-    odb::dbBlockage_create $block [expr {[$box xMin] - round($halo * $dbu)}] [expr {round($corridor_y * $dbu)}] \
-        [expr {[$box xMax] + round($halo * $dbu)}] [expr {[$box yMin] - round($halo * $dbu)}]
 }
 
 # output buffer
@@ -320,15 +314,18 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 # capture register and compare) to a strip along its bank's pin edge. Other
 # cells may share a region. Regions do not overlap and end on row and site
 # boundaries, since the legalizer gives each row to one region.
-proc region_of {block name x1 y1 x2 y2 members} {
+proc region_of {block name boxes members} {
     set dbu [$block getDbUnitsPerMicron]
-    set x1 [expr {$::core_lx + ceil(($x1 - $::core_lx) / $::site_width - 1e-6) * $::site_width}]
-    set x2 [expr {$::core_lx + floor(($x2 - $::core_lx) / $::site_width + 1e-6) * $::site_width}]
-    set y1 [expr {$::core_ly + ceil(($y1 - $::core_ly) / $::row_height - 1e-6) * $::row_height}]
-    set y2 [expr {$::core_ly + floor(($y2 - $::core_ly) / $::row_height + 1e-6) * $::row_height}]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set x1 [expr {$::core_lx + ceil(($x1 - $::core_lx) / $::site_width - 1e-6) * $::site_width}]
+        set x2 [expr {$::core_lx + floor(($x2 - $::core_lx) / $::site_width + 1e-6) * $::site_width}]
+        set y1 [expr {$::core_ly + ceil(($y1 - $::core_ly) / $::row_height - 1e-6) * $::row_height}]
+        set y2 [expr {$::core_ly + floor(($y2 - $::core_ly) / $::row_height + 1e-6) * $::row_height}]
+        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst $members {
         $group addInst $inst
@@ -341,9 +338,20 @@ foreach inst $std_cells {
 }
 set port_bottom [expr {$band_bottom + $port_depth}]
 set port_top [expr {$band_top - $port_depth}]
+# An engine's region leaves out its path memory and the corridor under it.
+# Engine cells south of the memory reached the rest of the engine only over
+# it, on TopMetal1, which was three quarters of the overflow of a global route
+# at placement. A placement blockage in the corridor made global placement
+# diverge (GPL-0305), since it counted the blockage into the regions.
 foreach engine {0 1 2} {
-    region_of $block engine_$engine $group_lx(engine$engine) $port_bottom \
-        $group_ux(engine$engine) $port_top [dict get $members engine$engine]
+    set box [$path_memory($engine) getBBox]
+    set memory_lx [expr {double([$box xMin]) / $dbu - $halo}]
+    set memory_ux [expr {double([$box xMax]) / $dbu + $halo}]
+    set memory_top [expr {double([$box yMax]) / $dbu + $halo}]
+    region_of $block engine_$engine [list \
+        [list $group_lx(engine$engine) $port_bottom $memory_lx $port_top] \
+        [list $memory_lx $memory_top $memory_ux $port_top] \
+        [list $memory_ux $port_bottom $group_ux(engine$engine) $port_top]] [dict get $members engine$engine]
 }
 foreach inst $banks {
     regexp $bank_pattern [plain_name $inst] -> bank
@@ -351,9 +359,9 @@ foreach inst $banks {
     set x1 [expr {double([$box xMin]) / $dbu}]
     set x2 [expr {double([$box xMax]) / $dbu}]
     if {$bank < 4} {
-        region_of $block bank_port_$bank $x1 $port_top $x2 [expr {$band_top - $halo}] [dict get $members port$bank]
+        region_of $block bank_port_$bank [list [list $x1 $port_top $x2 [expr {$band_top - $halo}]]] [dict get $members port$bank]
     } else {
-        region_of $block bank_port_$bank $x1 [expr {$band_bottom + $halo}] $x2 $port_bottom [dict get $members port$bank]
+        region_of $block bank_port_$bank [list [list $x1 [expr {$band_bottom + $halo}] $x2 $port_bottom]] [dict get $members port$bank]
     }
 }
 
