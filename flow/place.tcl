@@ -14,17 +14,12 @@ hold_macro_outputs 1
 # timing is repaired after the clock tree.
 global_placement -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
-# The engine regions have served global placement. Their groups are dropped,
-# since the legalizer keeps every cell outside a group out of a region's rows
-# and the repair and clock buffers here and later join none. The region boxes
-# stay to mark the units' boundaries. The bank ports keep theirs, so that
-# engine cells placed over a path memory are not legalized into the port
-# strip below it: 1,507 were, and engine 2's traceback paths crossed the
-# memory twice and missed setup by 3.08 ns.
+# The regions have served global placement. Their groups are dropped, since
+# the legalizer keeps every cell outside a group out of a region's rows and
+# the repair and clock buffers here and later join none. The region boxes stay
+# to mark the units' boundaries. With the bank ports' groups kept, a global
+# route at placement overflowed by 20,885 against 3,776.
 foreach group [$block getGroups] {
-    if {![string match engine_* [$group getName]]} {
-        continue
-    }
     foreach inst [$group getInsts] {
         $group removeInst $inst
     }
