@@ -253,6 +253,51 @@ Records of the runs that decided something follow the table.
      - 2,596
      - 70,659
      - 1,856,852
+   * - Global route of the CI placement of ac2a388
+     - ac2a388
+     - global route at placement
+     - -0.866
+     - -40
+     - -0.516
+     - 3,776
+     -
+     - 1,802,474
+   * - Run R1, path memories on the port strip
+     - 3a03788
+     - global route at placement
+     - -3.168
+     - -131
+     - -0.533
+     - 20,112
+     -
+     - 1,805,230
+   * - Run R3, placement blockage under each path memory
+     - 12d2fcc
+     - global placement, diverged
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Run R4, engine regions of three boxes, port groups kept
+     - 271269d
+     - global route at placement
+     - -4.977
+     - -687
+     - -0.542
+     - 67,647
+     -
+     - 1,808,008
+   * - Earlier floorplan with the port groups kept
+     - efeb6b9 flow, ac2a388 floorplan
+     - global route at placement
+     - -3.054
+     - -343
+     - -0.515
+     - 20,885
+     -
+     - 1,804,606
 
 .. toctree::
    :maxdepth: 1
@@ -268,3 +313,4 @@ Records of the runs that decided something follow the table.
    r09_slew_and_arbiter
    r10_routability
    r11_first_routed_pass
+   r12_path_memory_placement

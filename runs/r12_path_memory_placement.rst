@@ -1,0 +1,96 @@
+Path memories and the band's routing
+====================================
+
+Each global route in this record is ``make groute`` (three extra iterations, four threads) on a
+placement of the frozen RTL, so that floorplan changes are judged at placement, before the clock
+tree. The placements come from the flow at the commit named, on the same synthesized netlist.
+
+Where the overflow was
+----------------------
+
+The CI placement of commit ac2a388 (path memories 120 um above the combining banks' port strip,
+output buffer in the hub's part of the band) routed with::
+
+    Metal2          481920        255952           53.11%             1 /  3 / 729
+    Metal3          749818        514222           68.58%             4 /  1 / 259
+    Metal4          632815        217410           34.36%             1 /  5 / 2053
+    Metal5          915137        436085           47.65%             6 /  1 / 620
+    TopMetal1         142414         22967           16.13%             0 /  2 / 115
+    Total          2922104       1446636           49.51%            12 / 12 / 3776
+
+Sorted by the capacity of each congested gcell, 2,769 of the 3,776 is vertical demand in gcells of
+capacity 6 or less inside the band, which are the gcells over the three path memories and the
+output buffer, where only TopMetal1 runs north and south. Each path memory is 784 um wide and
+64 um high, so it divides its engine's logic into a part south of it and a part north of it, and
+the nets between them cross it on TopMetal1 at a pitch of 2.28 um.
+
+Metal5 over the macros offers a third of its capacity in the band. To see whether the macros' own
+Metal5 straps (1.2 um every 8.4 um) are the cause, the same route was run with them removed in
+memory: Metal5's resources rose by 2.7% and the overflow fell to 3,538. The straps are not the
+cause, and they stay.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Placement setup (ns)
+     - Overflow at placement
+   * - ac2a388
+     - as before
+     - +0.047
+     - 3,776
+   * - 3a03788
+     - path memories on the port strip, output buffer in the output pin channel
+     - -3.079
+     - 20,112
+   * - 12d2fcc
+     - memories back at 120 um, placement blockage under each
+     - global placement diverged
+     -
+   * - 271269d
+     - engine regions of three boxes round each memory and the strip under it
+     - -2.499
+     - 67,647
+   * - efeb6b9 with the floorplan of ac2a388
+     - the bank ports' groups kept through legalization, as at 12d2fcc and 271269d
+     - -0.859
+     - 20,885
+
+With the memories on the port strip, vertical demand over them grew to 10,141, since the ports'
+buses to the hub now had to cross them, and the legalizer moved 1,507 engine cells that global
+placement had put over a memory into the port strip below it (engine 2's traceback then missed
+setup by 3.08 ns). Keeping the bank ports' groups stopped that move, but by itself raised the
+overflow of the earlier floorplan from 3,776 to 20,885, mostly over the banks and the path memories,
+so the groups are dropped again (commit efeb6b9). A placement blockage under each memory made global
+placement diverge::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid
+    step length (Inf or NaN).
+
+because global placement counted the blockage into the engine's region and saw it 98.8% full.
+Regions of three boxes round the memory keep the same region area in global placement (70.08%
+full, as with one box) and reduced the engine cells south of the memories only in engines 0 and 1
+(732, 750 and 2,127 against 1,829, 1,969 and 2,241). Its overflow of 67,647 was measured with the
+bank ports' groups kept, so it does not judge the three boxes alone.
+
+Macro clock lead
+----------------
+
+The tree script sized each macro's delay stages to a target taken from the registers' mean arrival
+before the branches were moved to their sources. That mean then moved from 4.020 to 3.964 ns, so
+every lead came out short by 56 ps. On the CI placement of ac2a388, with leads printed at each
+step::
+
+    PROBE sized reg 3.962 target 3.42 leads 0.568 0.551 0.540 0.475 0.509 0.483 0.602 0.501 0.581 0.571 0.549 0.512
+
+With the target measured again after the move (commit 271269d), on the same placement::
+
+    PROBE legal reg 3.959 target 3.364 leads 0.537 0.562 0.661 0.472 0.604 0.633 0.586 0.602 0.576 0.529 0.648 0.602
+
+Eleven of 12 macros are then within 0.5 to 0.7 ns. The output buffer's branch (0.472 ns) starts
+0.958 ns early on its clock gate's net, and its stage sizes overshoot. The timing repairs that
+follow the tree do not move any lead.
