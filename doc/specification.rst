@@ -509,13 +509,7 @@ and the pin channel.
 The middle band is about 650 um high (1,032 um less two rows of 191 um and their halos). From west to east it holds
 the control group (register port, TAP, BIST controller, scan pins), engine 0, the hub (intake,
 scheduler, arbiter, combiner, ``soft_out`` and the output buffer), engine 1 and engine 2. Each path
-memory lies in the south part of its engine's region, 120 um clear of the combining banks' port strip,
-with its pins towards the trellis. The engine's placement region leaves out the memory and the strip
-under it, so that the engine's logic stays north of it, because logic on both sides could reach
-across it only on TopMetal1. The strip is left to the buses between the combining banks and the hub.
-The output buffer
-takes the west end of the output pin channel, with its pins towards the band, and the ``m_axis_*``
-pins use the rest of the channel. The bank ports (request mux and
+memory lies in its engine's region with its pins towards the trellis. The bank ports (request mux and
 capture register) sit in a narrow row along each bank's pin edge. Engine regions are held by
 placement regions found by instance name.
 

@@ -269,13 +269,11 @@ foreach group $groups {
 }
 set group_ux(engine2) $core_ux
 
-# path memories
-# Each stands 120 um clear of the combining banks' port strip, turned so that
-# its pins face north to the trellis. The engine's logic stays north of it
-# (see the regions below), and the strip under it is left to the buses
-# between the combining banks and the hub. Against the port strip, the
-# memory took the place of that corridor and a global route at placement
-# overflowed by 20,112 against 3,776.
+# path memories and output buffer
+# Each sits in the south part of the band, turned so that its pins face north
+# to its own logic. It stands 120 um clear of the combining banks, which leaves
+# their ports and the wires to the hub a corridor. Against the ports' strip it
+# left them 30 um, and global routing overflowed there more than twice as much.
 set memory_clearance 120.0
 set memory_y [expr {$core_ly + ceil(($band_bottom + $memory_clearance - $core_ly) / $row_height) * $row_height}]
 foreach inst [macros_of $block $path_master] {
@@ -292,19 +290,19 @@ foreach engine {0 1 2} {
     set x [expr {min($x, $core_ux - $path_width - (2 - $engine) * ($path_width + 2.0 * $halo))}]
     place_at $inst $x $memory_y MX
     set previous_ux [expr {$x + $path_width}]
+    set path_x($engine) $x
 }
-
-# output buffer
-# It takes the west end of the output pin channel, under the band, with its
-# pins facing north to soft_out. The stream pins use the rest of the channel.
 set channel_lx [expr {$core_lx + 2.0 * $bank_width + $side_gap}]
 set channel_ux [expr {$channel_lx + $channel}]
-set buffer_x [expr {$channel_lx + 2.0 * $halo}]
-set buffer_y [expr {$core_ly + floor(($band_bottom - $halo - $buffer_height - $core_ly) / $row_height) * $row_height}]
-if {$buffer_y < $core_ly + $halo || $channel < $buffer_width + 4.0 * $halo + $channel_min / 2.0} {
-    error [format "the output pin channel (%.2f um) cannot hold the output buffer" $channel]
+set inst [lindex [macros_of $block $buffer_master] 0]
+set west_room [expr {$channel_lx - $group_lx(hub)}]
+set east_room [expr {$group_ux(hub) - $channel_ux}]
+if {$west_room >= $east_room} {
+    set x [expr {max($channel_lx - $halo - $buffer_width, $path_x(0) + $path_width + 2.0 * $halo)}]
+} else {
+    set x [expr {min($channel_ux + $halo, $path_x(1) - 2.0 * $halo - $buffer_width)}]
 }
-place_at [lindex [macros_of $block $buffer_master] 0] $buffer_x $buffer_y MX
+place_at $inst $x $memory_y MX
 
 # rows clear of the macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
@@ -314,18 +312,15 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 # capture register and compare) to a strip along its bank's pin edge. Other
 # cells may share a region. Regions do not overlap and end on row and site
 # boundaries, since the legalizer gives each row to one region.
-proc region_of {block name boxes members} {
+proc region_of {block name x1 y1 x2 y2 members} {
     set dbu [$block getDbUnitsPerMicron]
+    set x1 [expr {$::core_lx + ceil(($x1 - $::core_lx) / $::site_width - 1e-6) * $::site_width}]
+    set x2 [expr {$::core_lx + floor(($x2 - $::core_lx) / $::site_width + 1e-6) * $::site_width}]
+    set y1 [expr {$::core_ly + ceil(($y1 - $::core_ly) / $::row_height - 1e-6) * $::row_height}]
+    set y2 [expr {$::core_ly + floor(($y2 - $::core_ly) / $::row_height + 1e-6) * $::row_height}]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        set x1 [expr {$::core_lx + ceil(($x1 - $::core_lx) / $::site_width - 1e-6) * $::site_width}]
-        set x2 [expr {$::core_lx + floor(($x2 - $::core_lx) / $::site_width + 1e-6) * $::site_width}]
-        set y1 [expr {$::core_ly + ceil(($y1 - $::core_ly) / $::row_height - 1e-6) * $::row_height}]
-        set y2 [expr {$::core_ly + floor(($y2 - $::core_ly) / $::row_height + 1e-6) * $::row_height}]
-        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-    }
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
     set group [odb::dbGroup_create $region $name]
     foreach inst $members {
         $group addInst $inst
@@ -338,20 +333,9 @@ foreach inst $std_cells {
 }
 set port_bottom [expr {$band_bottom + $port_depth}]
 set port_top [expr {$band_top - $port_depth}]
-# An engine's region leaves out its path memory and the corridor under it.
-# Engine cells south of the memory reached the rest of the engine only over
-# it, on TopMetal1, which was three quarters of the overflow of a global route
-# at placement. A placement blockage in the corridor made global placement
-# diverge (GPL-0305), since it counted the blockage into the regions.
 foreach engine {0 1 2} {
-    set box [$path_memory($engine) getBBox]
-    set memory_lx [expr {double([$box xMin]) / $dbu - $halo}]
-    set memory_ux [expr {double([$box xMax]) / $dbu + $halo}]
-    set memory_top [expr {double([$box yMax]) / $dbu + $halo}]
-    region_of $block engine_$engine [list \
-        [list $group_lx(engine$engine) $port_bottom $memory_lx $port_top] \
-        [list $memory_lx $memory_top $memory_ux $port_top] \
-        [list $memory_ux $port_bottom $group_ux(engine$engine) $port_top]] [dict get $members engine$engine]
+    region_of $block engine_$engine $group_lx(engine$engine) $port_bottom \
+        $group_ux(engine$engine) $port_top [dict get $members engine$engine]
 }
 foreach inst $banks {
     regexp $bank_pattern [plain_name $inst] -> bank
@@ -359,9 +343,9 @@ foreach inst $banks {
     set x1 [expr {double([$box xMin]) / $dbu}]
     set x2 [expr {double([$box xMax]) / $dbu}]
     if {$bank < 4} {
-        region_of $block bank_port_$bank [list [list $x1 $port_top $x2 [expr {$band_top - $halo}]]] [dict get $members port$bank]
+        region_of $block bank_port_$bank $x1 $port_top $x2 [expr {$band_top - $halo}] [dict get $members port$bank]
     } else {
-        region_of $block bank_port_$bank [list [list $x1 [expr {$band_bottom + $halo}] $x2 $port_bottom]] [dict get $members port$bank]
+        region_of $block bank_port_$bank $x1 [expr {$band_bottom + $halo}] $x2 $port_bottom [dict get $members port$bank]
     }
 }
 
@@ -436,7 +420,7 @@ if {$channel_pins} {
     set stream_ux [expr {$channel_ux + 200.0}]
 }
 place_row_of_pins $north $stream_layer north $stream_lx $stream_ux $die_height
-place_row_of_pins $south $stream_layer south [expr {max($stream_lx, $buffer_x + $buffer_width + $halo)}] $stream_ux 0.0
+place_row_of_pins $south $stream_layer south $stream_lx $stream_ux 0.0
 place_row_of_pins $west Metal3 west [expr {$band_bottom + $port_depth}] [expr {$band_top - $port_depth}] 0.0
 
 # record
