@@ -298,6 +298,24 @@ Records of the runs that decided something follow the table.
      - 20,885
      -
      - 1,804,606
+   * - Run R6, engine regions of three boxes, output buffer in the pin channel
+     - efeb6b9
+     - global route at placement
+     - -6.806
+     - -923
+     - -0.520
+     - 56,985
+     -
+     - 1,803,296
+   * - Run R5, placement (floorplan of d7f4168, macro clock target measured again)
+     - 50605b9
+     - global route at placement
+     - -0.866
+     - -40
+     - -0.516
+     - 3,776
+     -
+     - 1,802,474
 
 .. toctree::
    :maxdepth: 1

@@ -59,6 +59,14 @@ Attempts
      - the bank ports' groups kept through legalization, as at 12d2fcc and 271269d
      - -0.859
      - 20,885
+   * - efeb6b9
+     - three-box engine regions and the output buffer in the pin channel, every group dropped
+     - -3.678
+     - 56,985
+   * - 50605b9
+     - the floorplan of ac2a388 again, every group dropped
+     - +0.047
+     - 3,776
 
 With the memories on the port strip, vertical demand over them grew to 10,141, since the ports'
 buses to the hub now had to cross them, and the legalizer moved 1,507 engine cells that global
@@ -74,8 +82,13 @@ placement diverge::
 because global placement counted the blockage into the engine's region and saw it 98.8% full.
 Regions of three boxes round the memory keep the same region area in global placement (70.08%
 full, as with one box) and reduced the engine cells south of the memories only in engines 0 and 1
-(732, 750 and 2,127 against 1,829, 1,969 and 2,241). Its overflow of 67,647 was measured with the
-bank ports' groups kept, so it does not judge the three boxes alone.
+(732, 750 and 2,127 against 1,829, 1,969 and 2,241). With every group dropped, the three boxes and
+the output buffer in the pin channel still overflowed by 56,985, and placement missed setup by
+3.68 ns, so global placement does not hold cells to a region of several boxes as it does to one.
+
+The floorplan of ac2a388 therefore stands (commit 50605b9). Its placement is reproduced exactly by
+run R5 on seven threads (+0.047 ns, 100,883 cells, overflow 3,776 at placement), which goes on to
+the full flow. The path memories remain the main cause of the overflow.
 
 Macro clock lead
 ----------------
