@@ -460,8 +460,14 @@ foreach branch $branches {
 
 # Four stages reach about 1.9 ns beyond the branch's own delay, since with two
 # the nearest sources left four banks 0.9 to 1.0 ns early after balancing.
+# Stages are sized in order and only ever add delay, so each stage but a
+# branch's last takes the largest size that keeps the macro at or ahead of
+# the target, and the last takes the size nearest to it. Sized to the
+# nearest at every stage, the output buffer's branch, which starts 0.96 ns
+# early on its clock gate's net, took the largest delay cell first and
+# ended at 0.452 ns.
 foreach stage {0 1 2 3} {
-    set misses [dict create]
+    set arrivals [dict create]
     foreach master {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
         foreach branch $trimmed {
             lassign $branch pin stages
@@ -472,15 +478,24 @@ foreach stage {0 1 2 3} {
         estimate_parasitics -placement
         foreach branch $trimmed {
             lassign $branch pin stages
-            dict lappend misses $pin [list $master [expr {abs([pin_latency $pin slow] - $target)}]]
+            dict lappend arrivals $pin [list $master [pin_latency $pin slow]]
         }
     }
     foreach branch $trimmed {
         lassign $branch pin stages
-        if {$stage < [llength $stages]} {
-            set master [lindex [lsort -real -index 1 [dict get $misses $pin]] 0 0]
-            [lindex $stages $stage] swapMaster [[ord::get_db] findMaster $master]
+        if {$stage >= [llength $stages]} continue
+        set options [lsort -real -index 1 [dict get $arrivals $pin]]
+        if {$stage == [llength $stages] - 1} {
+            set master [lindex [lsort -real -index 1 [lmap option $options {list [lindex $option 0] [expr {abs([lindex $option 1] - $target)}]}]] 0 0]
+        } else {
+            set master [lindex $options 0 0]
+            foreach option $options {
+                if {[lindex $option 1] <= $target} {
+                    set master [lindex $option 0]
+                }
+            }
         }
+        [lindex $stages $stage] swapMaster [[ord::get_db] findMaster $master]
     }
 }
 detailed_placement
