@@ -316,6 +316,42 @@ Records of the runs that decided something follow the table.
      - 3,776
      -
      - 1,802,474
+   * - Run R7, placement (same as run R5, 12 threads)
+     - cfa203b
+     - placement
+     - +0.047
+     - 0
+     - -0.558
+     -
+     -
+     - 1,802,474
+   * - Run R7, clock tree, first start
+     - cfa203b
+     - clock tree
+     - -0.586
+     - -46.7
+     - +0.006
+     -
+     -
+     - 1,951,160
+   * - Run R7, clock tree with the stage sizing of 1f42d13
+     - 1f42d13
+     - clock tree
+     - -0.440
+     - -38.9
+     - +0.006
+     -
+     -
+     - 1,950,451
+   * - Run R9, path memories under the queue ports' strip
+     - 1f42d13, floorplan changed in a scratch copy
+     - global route at placement
+     - -0.898
+     - -5.7
+     - -0.465
+     - 13,250
+     -
+     - 1,787,362
 
 .. toctree::
    :maxdepth: 1

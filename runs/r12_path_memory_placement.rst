@@ -67,6 +67,10 @@ Attempts
      - the floorplan of ac2a388 again, every group dropped
      - +0.047
      - 3,776
+   * - 1f42d13, floorplan changed in a scratch copy (run R9)
+     - path memories and output buffer turned to face south, 10 um below the queue ports' strip, engine regions ending 10 um below them
+     - +0.040
+     - 13,250
 
 With the memories on the port strip, vertical demand over them grew to 10,141, since the ports'
 buses to the hub now had to cross them, and the legalizer moved 1,507 engine cells that global
@@ -85,6 +89,22 @@ full, as with one box) and reduced the engine cells south of the memories only i
 (732, 750 and 2,127 against 1,829, 1,969 and 2,241). With every group dropped, the three boxes and
 the output buffer in the pin channel still overflowed by 56,985, and placement missed setup by
 3.68 ns, so global placement does not hold cells to a region of several boxes as it does to one.
+
+Run R9 tried the other edge of the band: each path memory and the output buffer 10 um below the
+queue banks' port strip, turned so that their pins face south, with each engine's region ending
+10 um below its memory, so that no engine cell lies north of it. Placement still met setup
+(+0.040 ns, 100,389 cells), but the route overflowed by 13,250::
+
+    Metal2          481197        264834           55.04%             0 /  4 / 733
+    Metal3          750381        450330           60.01%             4 /  1 / 402
+    Metal4          632308        202400           32.01%             1 / 12 / 10360
+    Metal5          914777        368128           40.24%             6 /  1 / 1114
+    TopMetal1         142414         24274           17.04%             0 /  4 / 641
+    Total          2921077       1309966           44.85%            11 / 22 / 13250
+
+Nearly all of it lies in the 200 by 100 um tiles of the memory row and the row below it. The
+queue banks' read data now reaches each engine across its memory, and the engine's logic packs
+against the memory's south edge, so the vertical demand moved and grew rather than went away.
 
 The floorplan of ac2a388 therefore stands (commit 50605b9). Its placement is reproduced exactly by
 run R5 on seven threads (+0.047 ns, 100,883 cells, overflow 3,776 at placement), which goes on to
@@ -107,3 +127,31 @@ With the target measured again after the move (commit 271269d), on the same plac
 Eleven of 12 macros are then within 0.5 to 0.7 ns. The output buffer's branch (0.472 ns) starts
 0.958 ns early on its clock gate's net, and its stage sizes overshoot. The timing repairs that
 follow the tree do not move any lead.
+
+The stages are sized one after another and each only adds delay. Sized to the nearest delay at
+every stage, the output buffer's branch took the largest delay cell first and could not come back
+(run R5: 0.452 ns). Since commit 1f42d13 each stage but a branch's last takes the largest size
+that keeps the macro at or ahead of the target, and the last takes the size nearest to it. On the
+placement of run R7 the clock-tree stage then gave, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree script
+     - Macros 0.5 to 0.7 ns early
+     - Leads (ns)
+     - Setup after the tree (ns)
+     - Hold, slow and fast (ns)
+   * - 271269d
+     - 11 of 12
+     - 0.452 to 0.657
+     - -0.586 (TNS -46.7)
+     - +0.049, +0.006
+   * - 1f42d13
+     - 12 of 12
+     - 0.534 to 0.657
+     - -0.440 (TNS -38.9)
+     - +0.053, +0.006
+
+Both were run on 12 threads in run R7 (the first at commit cfa203b), and the new script gave the
+same figures on three threads.
