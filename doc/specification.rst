@@ -509,9 +509,12 @@ and the pin channel.
 The middle band is about 650 um high (1,032 um less two rows of 191 um and their halos). From west to east it holds
 the control group (register port, TAP, BIST controller, scan pins), engine 0, the hub (intake,
 scheduler, arbiter, combiner, ``soft_out`` and the output buffer), engine 1 and engine 2. Each path
-memory lies in its engine's region with its pins towards the trellis. The bank ports (request mux and
-capture register) sit in a narrow row along each bank's pin edge. Engine regions are held by
-placement regions found by instance name.
+memory stands 120 um above the combining banks' port row, with its pins facing north towards the
+trellis, and its engine's region starts just above it. Only TopMetal1 crosses a memory from south
+to north, so no engine cell is placed south of its memory, and the corridor below the memories is
+left to the hub and the bank ports. The bank ports (request mux and capture register) sit in a
+narrow row along each bank's pin edge. Engine regions are held by placement regions found by
+instance name.
 
 .. list-table::
    :header-rows: 1

@@ -311,7 +311,10 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 # Each engine keeps to its part of the band, and each bank port (request mux,
 # capture register and compare) to a strip along its bank's pin edge. Other
 # cells may share a region. Regions do not overlap and end on row and site
-# boundaries, since the legalizer gives each row to one region.
+# boundaries, since the legalizer gives each row to one region. An engine's
+# region starts above its path memory, since the engine's nets across a
+# memory have only TopMetal1, and with engine cells south of it global
+# routing overflowed by 3,776 there, against 494 without.
 proc region_of {block name x1 y1 x2 y2 members} {
     set dbu [$block getDbUnitsPerMicron]
     set x1 [expr {$::core_lx + ceil(($x1 - $::core_lx) / $::site_width - 1e-6) * $::site_width}]
@@ -334,7 +337,7 @@ foreach inst $std_cells {
 set port_bottom [expr {$band_bottom + $port_depth}]
 set port_top [expr {$band_top - $port_depth}]
 foreach engine {0 1 2} {
-    region_of $block engine_$engine $group_lx(engine$engine) $port_bottom \
+    region_of $block engine_$engine $group_lx(engine$engine) [expr {$memory_y + $path_height + $halo}] \
         $group_ux(engine$engine) $port_top [dict get $members engine$engine]
 }
 foreach inst $banks {

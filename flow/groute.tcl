@@ -15,11 +15,7 @@ file mkdir $build_dir/reports
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations 3 \
     -congestion_report_file $build_dir/reports/groute_congestion.rpt
-set log [utl::teeStringEnd]
-set overflow 0
-foreach {line value} [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)} $log] {
-    set overflow $value
-}
+set overflow [routed_overflow [utl::teeStringEnd]]
 estimate_parasitics -global_routing
 
 # cut between the hub and engine 1

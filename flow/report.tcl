@@ -74,3 +74,13 @@ proc detailed_route_counted {args} {
     }
     return $count
 }
+
+# Reads the total overflow from the last table of the router's summary. A
+# log without that table stops the stage rather than reading as no overflow.
+proc routed_overflow {log} {
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log]
+    if {![llength $totals]} {
+        error "the router's log has no table of overflow"
+    }
+    lindex $totals end
+}

@@ -8,15 +8,6 @@ set_flow_slew_limit
 set_routing_resources
 file mkdir $build_dir/reports
 
-# Reads the total overflow from the last table of the router's summary.
-proc routed_overflow {log} {
-    set overflow 0
-    foreach {line value} [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log] {
-        set overflow $value
-    }
-    return $overflow
-}
-
 # global route
 # Overflow that is left after the router's rounds goes on to detailed
 # routing, which reports what it cannot clear as violations.
