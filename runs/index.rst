@@ -352,6 +352,15 @@ Records of the runs that decided something follow the table.
      - 13,250
      -
      - 1,787,362
+   * - Run R9, engine regions starting above the path memories
+     - 1385526
+     - global route at placement
+     - -0.973
+     - -8.7
+     - -0.488
+     - 494
+     -
+     - 1,783,787
 
 .. toctree::
    :maxdepth: 1

@@ -71,6 +71,10 @@ Attempts
      - path memories and output buffer turned to face south, 10 um below the queue ports' strip, engine regions ending 10 um below them
      - +0.040
      - 13,250
+   * - 1385526 (run R9, second placement)
+     - floorplan of ac2a388, each engine's region starting 10 um above its path memory
+     - +0.039
+     - 494
 
 With the memories on the port strip, vertical demand over them grew to 10,141, since the ports'
 buses to the hub now had to cross them, and the legalizer moved 1,507 engine cells that global
@@ -106,7 +110,26 @@ Nearly all of it lies in the 200 by 100 um tiles of the memory row and the row b
 queue banks' read data now reaches each engine across its memory, and the engine's logic packs
 against the memory's south edge, so the vertical demand moved and grew rather than went away.
 
-The floorplan of ac2a388 therefore stands (commit 50605b9). Its placement is reproduced exactly by
+The second placement of run R9 kept the floorplan of ac2a388 and started each engine's region
+10 um above its path memory, as one box, so that no engine cell lies south of the memory and the
+corridor below it is left to the hub and the bank ports. Placement met setup (+0.039 ns, 100,176
+cells, 60.9%), and the route overflowed by 494::
+
+    Metal2          481920        248845           51.64%             1 /  2 / 55
+    Metal3          749818        459211           61.24%             3 /  0 / 103
+    Metal4          632815        183949           29.07%             0 /  3 / 121
+    Metal5          915137        367550           40.24%             6 /  0 / 191
+    TopMetal1         142414         20553           14.43%             0 /  2 / 24
+    Total          2922104       1280108           43.81%            10 /  7 / 494
+
+In the stage's map of 200 by 100 um tiles, the row of tiles over the memories held 2,957 before
+and 130 now. Most of the rest lies in the two rows of tiles over the queue banks and their port
+strip. This floorplan is the flow's
+from commit 1385526. The stage's report gave the overflow as 0 for this route, since its pattern
+missed a table whose second column had one digit; the routing stages now share one reader, which
+stops the stage when the table is missing.
+
+Before that change, the floorplan of ac2a388 stood (commit 50605b9). Its placement is reproduced exactly by
 run R5 on seven threads (+0.047 ns, 100,883 cells, overflow 3,776 at placement), which goes on to
 the full flow. The path memories remain the main cause of the overflow.
 
