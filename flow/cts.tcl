@@ -466,27 +466,39 @@ foreach branch $branches {
 # nearest at every stage, the output buffer's branch, which starts 0.96 ns
 # early on its clock gate's net, took the largest delay cell first and
 # ended at 0.452 ns.
-foreach stage {0 1 2 3} {
+proc stage_arrivals {picks} {
     set arrivals [dict create]
     foreach master {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
-        foreach branch $trimmed {
-            lassign $branch pin stages
-            if {$stage < [llength $stages]} {
-                [lindex $stages $stage] swapMaster [[ord::get_db] findMaster $master]
-            }
+        foreach {pin inst} $picks {
+            $inst swapMaster [[ord::get_db] findMaster $master]
         }
         estimate_parasitics -placement
-        foreach branch $trimmed {
-            lassign $branch pin stages
+        foreach {pin inst} $picks {
             dict lappend arrivals $pin [list $master [pin_latency $pin slow]]
         }
     }
+    return $arrivals
+}
+
+proc nearest_master {options target} {
+    lindex [lsort -real -index 1 [lmap option $options {list [lindex $option 0] [expr {abs([lindex $option 1] - $target)}]}]] 0 0
+}
+
+foreach stage {0 1 2 3} {
+    set picks {}
+    foreach branch $trimmed {
+        lassign $branch pin stages
+        if {$stage < [llength $stages]} {
+            lappend picks $pin [lindex $stages $stage]
+        }
+    }
+    set arrivals [stage_arrivals $picks]
     foreach branch $trimmed {
         lassign $branch pin stages
         if {$stage >= [llength $stages]} continue
         set options [lsort -real -index 1 [dict get $arrivals $pin]]
         if {$stage == [llength $stages] - 1} {
-            set master [lindex [lsort -real -index 1 [lmap option $options {list [lindex $option 0] [expr {abs([lindex $option 1] - $target)}]}]] 0 0]
+            set master [nearest_master $options $target]
         } else {
             set master [lindex $options 0 0]
             foreach option $options {
@@ -498,7 +510,30 @@ foreach stage {0 1 2 3} {
         [lindex $stages $stage] swapMaster [[ord::get_db] findMaster $master]
     }
 }
+
+# Legalizing the resized stages, and later the repairs round them, moved
+# them enough to take one queue bank from 0.573 to 0.419 ns early. Each
+# branch's last stage is therefore sized again on the legal placement, and
+# the stages and the buffer at the pins are then held where they are.
 detailed_placement
+set picks {}
+foreach branch $trimmed {
+    lassign $branch pin stages
+    if {[llength $stages]} {
+        lappend picks $pin [lindex $stages end]
+    }
+}
+set arrivals [stage_arrivals $picks]
+foreach {pin inst} $picks {
+    $inst swapMaster [[ord::get_db] findMaster [nearest_master [dict get $arrivals $pin] $target]]
+}
+detailed_placement
+for {set index 0} {$index < [llength $trimmed]} {incr index} {
+    [$block findInst clk_core_macro$index] setPlacementStatus FIRM
+    foreach inst [lindex $trimmed $index 1] {
+        $inst setPlacementStatus FIRM
+    }
+}
 estimate_parasitics -placement
 
 # timing repair
