@@ -361,6 +361,60 @@ Records of the runs that decided something follow the table.
      - 494
      -
      - 1,783,787
+   * - Run R10, placement
+     - 1385526
+     - placement
+     - +0.039
+     - 0
+     - -0.499
+     -
+     -
+     - 1,783,787
+   * - Run R10, clock tree
+     - 1385526
+     - clock tree
+     - -0.607
+     - -40.8
+     - +0.010
+     -
+     -
+     - 1,924,913
+   * - Run R10, global route and repair
+     - 1385526
+     - global route
+     - -2.237
+     - -69.7
+     - -0.996
+     - 12,716
+     -
+     - 1,955,364
+   * - Run R10, detailed route, first pass, and final stage
+     - 1385526
+     - final, GDS
+     - -6.666
+     - -1,052
+     - -2.583
+     - 12,716
+     - 236,408
+     - 1,955,364
+   * - Run R11, clock tree with the branches held in place
+     - 150892c (3 threads)
+     - clock tree
+     - -0.607
+     - -38.9
+     - +0.020
+     -
+     -
+     - 1,924,739
+   * - Run R11, global route, every net routed again after repair
+     - 150892c, route script changed in a scratch copy
+     - global route
+     - -4.227
+     - -124.1
+     - -2.787
+     - 16,695
+     -
+     - 1,960,258
 
 .. toctree::
    :maxdepth: 1
@@ -377,3 +431,4 @@ Records of the runs that decided something follow the table.
    r10_routability
    r11_first_routed_pass
    r12_path_memory_placement
+   r13_full_pass
