@@ -5,7 +5,9 @@ Run R10 takes the frozen RTL at commit 1385526 through the whole flow on 12 thre
 ``make signoff THREADS=12 DROUTE_ITERATIONS=0 ANTENNA_ROUNDS=0 SIGNOFF_FLAGS=--record`` on a clean
 checkout (the synthesized netlist was taken over unchanged from run R7 of the same RTL). The
 detailed router ran its first pass only, and no antenna repair, so that the layout reaches
-sign-off within a working day.
+sign-off within a working day. Run R7, started the same way at commit cfa203b and restarted at
+1f42d13, was stopped in global routing once run R9 had shown the better engine regions; its
+placement and clock trees are in the table.
 
 Placement and clock tree
 ------------------------
@@ -116,9 +118,16 @@ build/signoff_final -j 3``. The checks that had reported when this record was wr
             fail nets: 703 nets break an antenna rule ... (ratio 279.20, at most 200.00) ...
     FAIL  rtl          7 of 8 items passed
             fail pending/*: nothing fails under the pending row eqp:rtl: remove the row
+    FAIL  lvs          10 of 12 items passed, 4531 s
+            fail macro/RM_IHPSG13_1P_512x64_c2_bm_bist: 13 faults at the macro's edge: a wire
+                 touches its inner Metal2 at (3480.96, 856.32) ... and 8 more
+            fail shorts: 3219 shorts: VDD [_055828_/VDD (1766.64, 527.31)] with VSS ... and 3214 more
 
 The netlist of the routed database now matches the RTL (rtl passes but for its pending row, which
-is removed). The other checks were still running.
+is removed). LVS finds the router's shorts (3,219 nets) and 13 wires that reach into a queue bank's
+Metal2 and Metal3 at its pin edge, both left by the unfinished route. The other checks (gate
+simulation, mutants, routing, power, IR drop, DRC, corners, parasitics, slack, clocks, electrical,
+the constraint checks, goals and record) were still running.
 
 Project checks on the final database
 ------------------------------------

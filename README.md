@@ -21,17 +21,17 @@ the integration notes and the design review table. Run records are in [runs/](ru
 The block is not signed off. The RTL is frozen at commit 204a6f1, and the outline is fixed at
 4,218.24 by 1,054.62 um (4.449 mm2).
 
-Run R10 (commit 1385526, 12 threads) took the full design from a clean checkout (its synthesis taken over from run R7 of the same RTL)
-through placement,
-the clock tree, global and detailed routing, the final stage and GDS with `make signoff`, the
-detailed router limited to its first pass and without antenna repair. Placement meets timing
-(+0.039 ns), and the clock tree leaves setup at -0.607 ns. Routing is the open problem: the global
-route overflows by 3,329 after the clock tree and by 12,716 after the repairs' incremental routes,
-so the detailed router's first pass ends with 236,408 violations, and the extracted final database
-misses setup by 6.67 ns and hold by 2.58 ns. Sign-off of the final database had passed lock, design, size, structure, placement, grid,
-crossings, bench, equivalence, coverage and the netlist's match with the RTL, and failed antenna
-(703 nets), when this was written; its other checks, the ECO and sign-off of the ECO's database
-were still running (runs, record Full pass of the frozen RTL).
+Run R10 (commit 1385526, 12 threads) took the full design from a clean checkout (its synthesis taken
+over from run R7 of the same RTL) through placement, the clock tree, global and detailed routing,
+the final stage and GDS with `make signoff`, the detailed router limited to its first pass and
+without antenna repair. Placement meets timing (+0.039 ns), and the clock tree leaves setup at
+-0.607 ns. Routing is the open problem: the global route overflows by 3,329 after the clock tree and
+by 12,716 after the repairs' incremental routes, so the detailed router's first pass ends with
+236,408 violations, and the extracted final database misses setup by 6.67 ns and hold by 2.58 ns.
+Sign-off of the final database had passed lock, design, size, structure, placement, grid, crossings,
+bench, equivalence, coverage and the netlist's match with the RTL, and failed antenna (703 nets),
+when this was written; its other checks, the ECO and sign-off of the ECO's database were still
+running (runs, record Full pass of the frozen RTL).
 
 | item | state |
 |---|---|
