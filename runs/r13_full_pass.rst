@@ -103,8 +103,22 @@ load. The picture of the routed layout is ``runs/route.png``.
 ECO
 ---
 
-``make signoff`` went on to the ECO stage at 17:36, and its detailed route was still running when
-this record was written. Sign-off of the ECO's database has therefore not reported.
+``make signoff`` went on to the ECO stage at 17:36, its first run on the full design. It read
+the final stage's extracted parasitics and repaired on them::
+
+    [INFO RSZ-0034] Found 1759 slew violations.
+    [INFO RSZ-0038] Inserted 531 buffers in 1751 nets.
+       0* | ... |   -5.878 |     -618.5 |     -810.3 |   1027 | g_engine\[0\].u_engine.u_trellis.table_d_re\[4\]\[8\]$_DFFE_PP_/D
+    final | ... |   -4.051 |     -281.6 |     -207.2 |    279 | u_xbar.mst_rsp_data\[189\]$_DFF_P_/D
+    [INFO RSZ-0046] Found 499 endpoints with hold violations.
+        0 | ... |  -2.583 | -106.547 | u_xbar.g_bank[1].g_queue.u_port.capture_data[32]$_DFF_P_/SCD
+    final | ... |   0.050 |    0.000 | u_soft_out.high_half[30]$_DFFE_PP_/SCD
+    [INFO RSZ-0032] Inserted 516 hold buffers.
+
+These figures hold until the touched nets are routed again. Its detailed route, the router's first
+pass over the whole layout, had reached 40% with 139,335 violations after 70 minutes and was still
+running when this record was last written, so the ECO's database, its GDS and sign-off of it do
+not exist yet.
 
 Sign-off of the final database
 ------------------------------
@@ -123,11 +137,26 @@ build/signoff_final -j 3``. The checks that had reported when this record was wr
                  touches its inner Metal2 at (3480.96, 856.32) ... and 8 more
             fail shorts: 3219 shorts: VDD [_055828_/VDD (1766.64, 527.31)] with VSS ... and 3214 more
 
+Later, with the same run::
+
+    PASS  power        5 of 5 items passed, 5242 s
+    PASS  parasitics   3 of 3 items passed, 5389 s
+    OPEN  electrical   0 of 28 items passed, 5389 s
+            fail slew/func/slow_1p08V_125C: 80 pins over; worst _093342_/A 4.002 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 95 pins over; worst u_xbar.g_bank[0].g_queue.u_port.u_sram.u_macro/A_DOUT[62] 431.6 fF (at most 64)
+            fail fanout/func/slow_1p08V_125C: 15 pins over; worst clkbuf_0__055489_/X 16 (at most 8)
+    PASS  corners      15 of 15 items passed, 5392 s
+    OPEN  slack        35 of 57 items passed, 5392 s
+            fail setup/func/slow_1p08V_125C: -6.6656 ns ... 711 of 30451 endpoints miss
+            fail hold/func/slow_1p08V_125C: -2.5833 ns, u_xbar.g_bank[1].g_queue.u_port.addr_q[8] to capture_data[32] (SCD) ... 46 of 30301 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.8027 ns ... 101 of 30301 endpoints miss
+            fail output_hold/func/slow_1p08V_125C: -0.025581 ns, u_soft_out.m_axis_tdata[15] to m_axis_tdata[15]
+
 The netlist of the routed database now matches the RTL (rtl passes but for its pending row, which
 is removed). LVS finds the router's shorts (3,219 nets) and 13 wires that reach into a queue bank's
-Metal2 and Metal3 at its pin edge, both left by the unfinished route. The other checks (gate
-simulation, mutants, routing, power, IR drop, DRC, corners, parasitics, slack, clocks, electrical,
-the constraint checks, goals and record) were still running.
+Metal2 and Metal3 at its pin edge, both left by the unfinished route. Power, parasitics and corners pass. Electrical and slack fail as the pending rows give. The other
+checks (gate simulation, mutants, routing, IR drop, DRC, clocks, the constraint checks, goals and
+record) were still running when this record was last written.
 
 Project checks on the final database
 ------------------------------------
@@ -154,9 +183,10 @@ The recipes of ``make checks`` were run by hand on the final database while the 
      - FAIL: func and mbist slow setup -6.666 ns, hold -2.583 ns slow and -0.685 ns fast; shift
        hold -2.583 ns slow and -0.685 ns fast
    * - Power ratio
-     - running when this record was written
+     - not finished: the gate-level activity runs of the final netlist (workload and power virus)
+       took over an hour and the ratio had not been reported when this record was last written
    * - Static IR drop, three activities
-     - running when this record was written
+     - not started on run R10, since it waits for the same activity runs
 
 The clock tree's skew and leads on the final database come from clock nets that the router left
 with violations, against 0.419 to 0.669 ns of lead at the tree. Hold is repaired only by the ECO.

@@ -28,10 +28,14 @@ without antenna repair. Placement meets timing (+0.039 ns), and the clock tree l
 -0.607 ns. Routing is the open problem: the global route overflows by 3,329 after the clock tree and
 by 12,716 after the repairs' incremental routes, so the detailed router's first pass ends with
 236,408 violations, and the extracted final database misses setup by 6.67 ns and hold by 2.58 ns.
-Sign-off of the final database had passed lock, design, size, structure, placement, grid, crossings,
-bench, equivalence, coverage and the netlist's match with the RTL, and failed antenna (703 nets),
-when this was written; its other checks, the ECO and sign-off of the ECO's database were still
-running (runs, record Full pass of the frozen RTL).
+Sign-off of the final database, run by hand with `-D stage=final` while the ECO ran, passed lock,
+design, size, structure, placement, grid, crossings, bench, equivalence, coverage, power, parasitics
+and corners, and the netlist matches the RTL. It failed antenna (703 nets), LVS (3,219 shorts),
+electrical and slack (setup -6.666 ns, hold -2.583 ns), all from the unfinished route. Its gate
+simulation, mutants, routing, IR drop, DRC, clocks and constraint checks had not reported when this
+was written. The ECO repaired hold and slew on the final database's parasitics but had not finished
+routing, so the ECO's database and `make signoff`'s own sign-off of it do not exist yet (runs,
+record Full pass of the frozen RTL).
 
 | item | state |
 |---|---|
@@ -44,8 +48,8 @@ running (runs, record Full pass of the frozen RTL).
 | clock tree | 11 of 12 macros in their lead window in run R10; 12 of 12 with the script of commit 150892c on the same placement (run R11) |
 | global routing | open: overflow 3,329 after the clock tree and 12,716 after repair (run R10) |
 | detailed routing, final stage, GDS | run R10, first router pass only, no antenna repair: 236,408 router violations, 703 antenna violations, GDS streamed |
-| ECO | started by `make signoff` on run R10's final database; not finished when this was written |
-| sign-off of the routed database | run R10's final database: 11 checks pass, antenna fails, the rest were running |
+| ECO | run on the full design for the first time (run R10): hold repaired to +0.050 ns and setup to -4.051 ns on the final database's parasitics, 516 hold buffers; its detailed route had not finished when this was written |
+| sign-off of the routed database | run R10's final database, judged by hand with `-D stage=final`: 13 checks pass; antenna, LVS, electrical and slack fail; gate simulation, mutants, routing, IR drop, DRC, clocks and the constraint checks had not reported |
 | hand-off views | not run on the full design |
 
 Open items are listed with their figures in `signoff/pending`.
