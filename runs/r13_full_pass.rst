@@ -183,10 +183,12 @@ The recipes of ``make checks`` were run by hand on the final database while the 
      - FAIL: func and mbist slow setup -6.666 ns, hold -2.583 ns slow and -0.685 ns fast; shift
        hold -2.583 ns slow and -0.685 ns fast
    * - Power ratio
-     - not finished: the gate-level activity runs of the final netlist (workload and power virus)
-       took over an hour and the ratio had not been reported when this record was last written
+     - PASS: 1.36 (power virus 82.91 mW over workload 60.94 mW, at least 1.3), final.odb with its
+       extracted parasitics
    * - Static IR drop, three activities
-     - not started on run R10, since it waits for the same activity runs
+     - PASS: worst 9.7 mV at 1.25 times each run's power, 24 mV a rail allowed (memory BIST worst,
+       124.31 mW, 9.7 mV on VDD and on VSS)
 
-The clock tree's skew and leads on the final database come from clock nets that the router left
+The gate-level activity runs of the final netlist for these two took 84 minutes. The clock tree's
+skew and leads on the final database come from clock nets that the router left
 with violations, against 0.419 to 0.669 ns of lead at the tree. Hold is repaired only by the ECO.

@@ -76,10 +76,10 @@ minutes on a clean checkout with `THREADS=3`). Layout figures come from the runs
 | macro clock lead | 0.5 to 0.7 ns | 0.419 to 0.669 ns after the clock tree, 11 of 12 in range (run R10); 0.525 to 0.665 ns, 12 of 12 (run R11, commit 150892c); 0.626 to 0.931 ns, 2 of 12, on run R10's extracted final database | runs, skew script |
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% | sign-off |
 | coverage | 90% lines and branches | 99.5%, 99.4% | sign-off |
-| power virus over workload | at least 1.3 | 1.37 on the clock-tree database of commit 111775f (typical corner, measured enable levels); not yet measured on run R10 | power-ratio script |
+| power virus over workload | at least 1.3 | 1.36 (82.91 mW over 60.94 mW) on run R10's final database with extracted parasitics | power-ratio script |
 | global route overflow | none | 494 at placement, 3,329 after the clock tree, 12,716 after repair (run R10) | runs |
 | detailed route | no violations | 236,408 after the router's first pass (run R10) | runs |
-| static IR drop at 1.25 times, each activity | 24 mV | 14.0 mV worst (memory BIST) on the unrouted clock-tree database of commit 111775f; not yet measured on run R10 | IR script |
+| static IR drop at 1.25 times, each activity | 24 mV | 9.7 mV worst (memory BIST, 124.31 mW) on run R10's final database, from the ten taps | IR script |
 | memory BIST on all 12 macros | pass | pass on the RTL (bench); the gate simulation of run R10 had not reported | bench, sign-off |
 
 ## Building
