@@ -550,6 +550,24 @@ Records of the runs that decided something follow the table.
      - 83
      -
      - 1,886,905
+   * - Run R13, detailed route of run E5's global route
+     - 3e6b789 (6 threads)
+     - detailed route, 10 passes (stopped in its antenna round)
+     -
+     -
+     -
+     - 172
+     - 2,683 router violations
+     -
+   * - Run R14, bank ports cast no vote, no antenna repair
+     - b14098b (9 threads)
+     - final (extracted); its ECO failed its placement check
+     - -1.773
+     - -272
+     - -1.288
+     - 83
+     - 9 router violations, 414 antenna nets
+     - 1,886,905 (global route)
 
 .. toctree::
    :maxdepth: 1
@@ -570,3 +588,4 @@ Records of the runs that decided something follow the table.
    r14_band_share
    r15_routed_band
    r16_port_strips
+   r17_routed_strips
