@@ -125,6 +125,82 @@ proc grow {name lx ux depth input} {
     }
 }
 
+# The centre of a list of pins, in database units.
+proc pins_centre {pins} {
+    set xs 0
+    set ys 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    list [expr {$xs / [llength $pins]}] [expr {$ys / [llength $pins]}]
+}
+
+# clock gate copies
+# A clock gate's registers lie where their data takes them, and one gate's
+# registers spread over up to 2,644 um of the band (run R14's placement). The
+# tree builder then strings a few of them on each leaf, and a leaf's wire ran
+# 636 um along the path memories' row. Each gate whose registers lie in more
+# than one tap's part of the band, or on both sides of the trunk, gets a copy
+# for each further part, with the same clock, enable and test enable, at the
+# centre of that part's registers; the gate itself moves to the centre of the
+# part that holds most of them. A macro behind such a gate is clocked from
+# the part whose gate is nearest to it (its branch is built further down).
+proc tap_part {x y} {
+    set index 0
+    foreach tap $::taps {
+        if {$x < [lindex $tap 1]} break
+        incr index
+    }
+    list [expr {min($index, [llength $::taps] - 1)}] [expr {$y > $::trunk_y}]
+}
+
+set gate_parts [dict create]
+proc split_clock_gates {} {
+    set block [ord::get_db_block]
+    set new_nets {}
+    foreach inst [$block getInsts] {
+        if {![regexp {_(slgcp|lgcp)_} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm GCLK]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set parts [dict create]
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            lassign [$pin getAvgXY] found x y
+            dict lappend parts [tap_part $x $y] $pin
+        }
+        if {[dict size $parts] < 2} continue
+        dict set ::gate_parts $net [list $net]
+        set parts [lsort -integer -decreasing -index 1 [lmap {part pins} $parts {list $pins [llength $pins]}]]
+        $inst setLocation {*}[pins_centre [lindex $parts 0 0]]
+        set copy 0
+        foreach part [lrange $parts 1 end] {
+            incr copy
+            set name "[$inst getName]_part$copy"
+            set gate [odb::dbInst_create $block [$inst getMaster] $name]
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                    [$gate findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+                }
+            }
+            set gated [odb::dbNet_create $block "${name}_net"]
+            $gated setSigType CLOCK
+            [$gate findITerm GCLK] connect $gated
+            foreach pin [lindex $part 0] {
+                $pin disconnect
+                $pin connect $gated
+            }
+            $gate setLocation {*}[pins_centre [lindex $part 0]]
+            $gate setPlacementStatus PLACED
+            lappend new_nets $gated
+            dict lappend ::gate_parts $net $gated
+        }
+    }
+    global_connect
+    return $new_nets
+}
 set sinks {}
 foreach pin [$core_net getITerms] {
     if {[$pin isInputSignal]} {
@@ -132,6 +208,22 @@ foreach pin [$core_net getITerms] {
     }
 }
 grow clk_core_trunk [$core xMin] [$core xMax] 0 $core_net
+
+# The gates are split by the taps' parts of the band, so once the trunk is
+# grown; copies on the core clock join the sinks that move to the taps.
+set gate_nets [split_clock_gates]
+lappend clock_nets {*}$gate_nets
+foreach net $gate_nets {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set clock_pin [[$pin getInst] findITerm CLK]
+            if {[$clock_pin getNet] eq $core_net} {
+                lappend sinks $clock_pin
+            }
+        }
+    }
+}
+puts "clock gate copies: [llength $gate_nets]"
 
 # Each register, clock gate and the DFT mux moves to the tap whose part of
 # the band holds it.
@@ -187,17 +279,6 @@ proc clock_buffer_pins {inst} {
     list $input $output
 }
 
-# The centre of a list of pins, in database units.
-proc pins_centre {pins} {
-    set xs 0
-    set ys 0
-    foreach pin $pins {
-        lassign [$pin getAvgXY] found x y
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-    }
-    list [expr {$xs / [llength $pins]}] [expr {$ys / [llength $pins]}]
-}
 
 # A copy of a tree buffer, fed from the buffer's input net, takes over the
 # given sinks and stands at their centre.
@@ -450,6 +531,13 @@ proc driver_pin {net} {
     }
 }
 
+proc driver_inst {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+}
 # The ungated tree is the trunk and the buffers below its taps, short of any
 # clock gate.
 proc tree_nets {net} {
@@ -502,6 +590,13 @@ foreach name [lsort -unique [lmap entry $macro_pins {[[lindex $entry 0] getInst]
         set start [lindex [lsort -integer -index 1 [lmap tap $taps {list [lindex $tap 2] \
             [expr {abs(([lindex $tap 0] + [lindex $tap 1]) / 2 - $x)}]}]] 0 0]
     } else {
+        # A macro behind a split gate takes the part whose gate is nearest.
+        if {[dict exists $::gate_parts $home]} {
+            set home [lindex [lsort -integer -index 1 [lmap part [dict get $::gate_parts $home] {
+                lassign [[driver_inst $part] getLocation] gate_x gate_y
+                list $part [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+            }]] 0 0]
+        }
         set tree [tree_nets $home]
         set candidates [list $home]
         set start $home
