@@ -171,7 +171,7 @@ CHECKS_DIR ?= $(BUILD_DIR)/checks
 FAULTS := tests/cases/faults
 export CHECKS_DIR
 
-.PHONY: checks xcheck scan_shift clock_skew flat_timing power_ratio ir_drop check_faults
+.PHONY: checks xcheck scan_shift clock_skew flat_timing activity power_ratio ir_drop check_faults
 
 checks: xcheck formal scan_shift clock_skew flat_timing power_ratio ir_drop
 
@@ -192,12 +192,15 @@ flat_timing: eco
 	done; \
 	exit $$status
 
-power_ratio: eco
-	python3 scripts/activity.py workload power_virus
+# The activities are simulated once for both power checks, since two
+# simulations in one folder, as under make -j, broke each other's build.
+activity: eco
+	python3 scripts/activity.py workload power_virus mbist
+
+power_ratio: activity
 	timeout 1800 $(OPENROAD) scripts/power_ratio.tcl
 
-ir_drop: eco
-	python3 scripts/activity.py workload power_virus mbist
+ir_drop: activity
 	timeout 3600 $(OPENROAD) scripts/ir_drop.tcl
 
 # Each check must fail on its own bad input, for the reason given.
