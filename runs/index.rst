@@ -568,6 +568,33 @@ Records of the runs that decided something follow the table.
      - 83
      - 9 router violations, 414 antenna nets
      - 1,886,905 (global route)
+   * - Run R15, the flow of run R14 on a clean machine, with its ECO
+     - b61f6c9 (12 threads; ECO on 8)
+     - ECO (stopped before sign-off)
+     - -0.663
+     - -50.6
+     - -0.142
+     - 83
+     - 61 router violations, 397 antenna nets
+     - 1,898,748
+   * - Run R16, clock gates split by the taps' parts of the band
+     - dc6584b (7 threads; clock tree on 3)
+     - ECO and make signoff (SIGNOFF FAIL)
+     - -1.050
+     - -8.4 (sign-off, without the scan enable paths: -4.23)
+     - -0.099
+     - 54
+     - route 0; ECO 8 router violations; sign-off 2 rule violations, 3 shorts, 462 antenna nets
+     - 1,914,078
+   * - Run R16b, run R16's final database through the ECO with up to 64 router passes
+     - dc6584b (4 threads)
+     - ECO (sign-off not complete in this record)
+     - -1.050
+     - -8.4
+     - -0.099
+     - 54
+     - 0 router violations, 462 antenna nets
+     - 1,914,078
 
 .. toctree::
    :maxdepth: 1
@@ -589,3 +616,4 @@ Records of the runs that decided something follow the table.
    r15_routed_band
    r16_port_strips
    r17_routed_strips
+   r18_clock_gate_copies

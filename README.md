@@ -10,7 +10,7 @@ about 72,000 standard cells (108,000 after the clock tree and repairs), implemen
 
 ![routed layout](runs/route.png)
 
-The picture is the routed layout of run R14 at its final stage (commit b14098b): engine 0, the hub
+The picture is the routed layout of run R16 at its final stage (commit dc6584b): engine 0, the hub
 with its pin channels, and engines 1 and 2 from west to east, with the queue banks along the north
 edge and the combining banks along the south edge. The specification is in
 [doc/](doc/index.rst): the block and its plan, the interface, the engine and combining chapters,
@@ -21,64 +21,76 @@ the integration notes and the design review table. Run records are in [runs/](ru
 The block is not signed off. The RTL is frozen at commit 204a6f1, and the outline is fixed at
 4,218.24 by 1,054.62 um (4.449 mm2).
 
-Run R14 (commit b14098b, 9 threads, `make signoff THREADS=9 DROUTE_ITERATIONS=20 ANTENNA_ROUNDS=0
-SIGNOFF_FLAGS=--record` on a clean checkout, its synthesis taken over from run R13 of the same RTL
-and script) is the first run whose detailed route converges. Two changes made it: the crossbar's
-read-data multiplexers no longer join the queue banks' port strips by their neighbours' vote, and
-the clock tree's leaf buffers no longer clock registers across the path memories' row (record Port
-strips and clock leaves across the memory row). Placement ends at -0.082 ns (TNS -0.082 ns), the
-clock tree at -0.643 ns with all 12 macros 0.529 to 0.670 ns early, and the global route
-overflows by 52 after the tree and 83 after repair, with a quarter less wire than before. The
-detailed router ends after 20 passes with 9 violations (run R13, on the earlier placement: 2,683
-after ten), and leaves 414 nets over the antenna rule, since the round of antenna repair on the
-routed layout set the router back to 35,539 violations and was too slow to finish in the session
-(record Routing with the strips freed). On extracted wires the final database misses setup by
-1.773 ns (TNS -272 ns) and hold by 1.288 ns slow and 0.593 ns fast, before the ECO.
+Run R16 (commit dc6584b, with the Makefile of commit cfb6e8d for the project's checks) is the
+first run through `make signoff` with an ECO database: `make final THREADS=7
+DROUTE_ITERATIONS=20 ANTENNA_ROUNDS=0`, then `make -j4 signoff THREADS=7 DROUTE_ITERATIONS=10
+ANTENNA_ROUNDS=0 SIGNOFF_FLAGS=--record`, from run R15's placement, which a clean checkout of the
+same files made on this machine (record Clock gates split by the taps' parts of the band). Each
+clock gate whose registers lie in more than one of the clock trunk's 16 parts of the band now has
+a copy in each part. Against run R15 (the flow of run R14), the clock tree ends at -0.211 ns
+instead of -0.643 ns, with the registers' latency spread over 0.51 ns instead of 1.28 ns and all
+12 macros 0.537 to 0.669 ns early; the global route overflows by 54 instead of 83; the detailed
+router reaches 0 violations in 8 passes instead of 9 after 21; and the final database misses setup
+by 1.365 ns (TNS -107 ns) and hold by 0.262 ns, against 1.773 ns (TNS -272 ns) and 1.288 ns. The
+ECO leaves 8 router violations after 11 passes, setup -1.050 ns (TNS -8.4 ns by the flow's own
+constraints; the combiner's entry data behind one overloaded register) and hold -0.099 ns slow and -0.036 ns fast.
+
+Sign-off of run R16's ECO database, in every mode and corner: SIGNOFF FAIL, 22 checks pass (among
+them bench, gate simulation of every case, equivalence, crossings, power, IR drop, RTL, mutants,
+coverage, constraints and macros). clocks fails only on its pending row, which no longer matches a
+failing item, since no clock pin breaks the slew limit any more. Open: routing and lvs (3 Metal4
+shorts to the supplies at engine 0's path memory, left by the ECO's route, and one TopMetal1
+spacing), drc (2 of the kit's rules, TM1.a and TM1.b), antenna (462 nets, no antenna repair in
+this run), slack (setup -1.050 ns in func and mbist; hold -0.099 ns in func and -0.432 ns on scan
+inputs in shift and mbist) and electrical (28 slow-corner pins over the slew limit, worst a
+combining bank's BIST enable at 5.33 ns; 5 over capacitance). Run R16b, the same final database
+through the ECO with the router's default limit of 64 passes, reaches 0 router violations after 27
+passes; its sign-off had not finished when these figures were written.
 
 | item | state |
 |---|---|
 | specification, interface, engine and combining chapters, integration notes, design review | written |
 | reference model and generated vectors | bit-exact with the RTL on every bench run |
 | RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1 |
-| bench, mutants, coverage | pass in sign-off (CI of f678ab0) |
+| bench, mutants, coverage | pass in sign-off (run R16; CI of dc6584b) |
 | read-latency proof of the crossbar | passes (k-induction) |
-| floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement -0.082 ns, TNS -0.082 ns (run R14) |
-| clock tree | 12 of 12 macros in their lead window, setup -0.643 ns, hold -0.017 ns slow and +0.009 ns fast (run R14) |
-| global routing | open: overflow 52 after the clock tree and 83 after repair (run R14) |
-| detailed routing, final stage, GDS | open: 9 router violations after 20 passes and 414 nets over the antenna rule, no antenna repair (run R14) |
-| ECO | open: run R14's ECO (505 hold buffers, 152 repair buffers, 146 cells resized) failed its placement check after its detailed route, with 251 overlaps, since locked cells had been resized in place; commit 60b9fe3 unlocks them, and its rerun had not finished when these figures were written |
-| sign-off of the routed database | run R14's final database, judged by hand with `-D stage=final` and every check but drc: 21 pass (bench, gate simulation of every case, equivalence, power, IR drop, RTL, mutants, coverage among them); crossings failed on an entry that no crossing matches any more (removed by commit 25d7f51); routing (9 rule violations, 4 shorts near (2740, 267) um), antenna (414 nets), slack, clocks (typical clock slew 866 ps at 130 pins) and electrical are open; lvs found no GDS of the final stage; verdict SIGNOFF FAIL. `runs/signoff.csv` still holds run R12b's figures. `make signoff` of an ECO database has not completed |
+| floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement -0.082 ns, TNS -0.082 ns (runs R14, R15) |
+| clock tree | 12 of 12 macros in their lead window, setup -0.211 ns, hold +0.076 ns slow and +0.042 ns fast, clk_core register latency 3.217 to 3.723 ns (run R16) |
+| global routing | open: overflow 54 after repair (run R16; 83 in run R15) |
+| detailed routing, final stage, GDS | routed with 0 router violations in 8 passes (run R16); 468 nets over the antenna rule, no antenna repair |
+| ECO | run R16: 153 repair buffers, 142 hold buffers, 419 cells resized, 1,932 nets rerouted, 8 router violations left after 11 passes; run R16b, the same with up to 64 passes: 0 after 27 |
+| sign-off of the routed database | run R16's ECO database through `make signoff`: SIGNOFF FAIL, 22 pass; clocks fails only on its stale pending row; routing, lvs, drc, antenna, slack and electrical open (see Status); the figures of `runs/signoff.csv` are run R16's |
 | hand-off views | not run on the full design |
 
 Open items are listed with their figures in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures of the bench, mutants and coverage come from `signoff run --only
-lock,design,bench,mutants,coverage` in a CI run of commit f678ab0 (`bash .ci/run` passed in 16
-minutes on a clean checkout with `THREADS=4`). Layout figures come from the runs named in runs/
-(table of runs).
+Figures of the bench, mutants and coverage come from the sign-off of run R16 (commit dc6584b);
+`bash .ci/run` passed on a clean checkout of that commit with `THREADS=4` in 29 minutes, beside
+two flow runs on the same machine (16 minutes alone, for commit f678ab0). Layout figures come from
+the runs named in runs/ (table of runs).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 117 MHz (8.547 ns) | slow-corner setup -0.082 ns after placement, -0.643 ns after the clock tree, -0.477 ns at global route and -1.773 ns on the extracted final database, before the ECO (run R14) | runs |
-| hold | met at slow and fast | -0.017 ns slow, +0.009 ns fast after the clock tree; -1.288 ns slow and -0.593 ns fast on run R14's final database, before the ECO (scan data inputs) | runs |
+| clock | 117 MHz (8.547 ns) | slow-corner setup -0.082 ns after placement, -0.211 ns after the clock tree, -0.323 ns at global route, -1.365 ns on the extracted final database and -1.050 ns after the ECO, in sign-off (15 endpoints, -4.23 ns in all; run R16) | runs, sign-off |
+| hold | met at slow and fast | after the ECO, in sign-off: -0.099 ns slow and -0.056 ns fast in func (one scan data input); -0.432 ns slow and -0.234 ns fast in shift and mbist (scan inputs from the scan_in ports, 59 to 85 endpoints) (run R16) | sign-off |
 | cycles per 8PSK burst | at most 5,400 | 4,327 | bench, workload |
 | bursts of the measured frame finished in time | at least 256 | 256 | bench, workload |
 | missed deadlines | 0 | 0 | bench, workload |
 | read latency without contention | at most 5 cycles | 3 cycles, proved | formal proof |
-| cells | about 32,000 planned | 72,082 synthesized (frozen RTL, registers kept), 107,824 on run R12b's final database | synthesis, runs |
+| cells | about 32,000 planned | 72,082 synthesized (frozen RTL, registers kept), 106,871 on run R16's ECO database | synthesis, runs |
 | utilization at the floorplan | 52% | 52.01% (CI, 3e6b789) | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
-| scan chains | 8 within 5% | 1,763 flip-flops each (CI, 3e6b789); every chain shifts its pattern out on run R12b's final netlist | floorplan check, scan-shift script |
-| macro clock lead | 0.5 to 0.7 ns | 0.529 to 0.670 ns after the clock tree, 12 of 12 (run R14); 0.263 to 0.843 ns, 4 of 12, on run R14's extracted final database | runs, skew script |
+| scan chains | 8 within 5% | 1,763 flip-flops each (CI, dc6584b); every chain shifts its pattern out on run R16's ECO netlist | floorplan check, scan-shift script |
+| macro clock lead | 0.5 to 0.7 ns | 0.537 to 0.669 ns after the clock tree, 12 of 12; 0.510 to 0.795 ns, 5 of 12, on run R16's extracted ECO database, where register skew is 0.851 ns slow | runs, skew script |
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% | sign-off |
 | coverage | 90% lines and branches | 99.5%, 99.4% | sign-off |
 | power virus over workload | at least 1.3 | 1.36 (78.82 mW over 58.15 mW) on run R14's final database with extracted parasitics | power-ratio script |
-| global route overflow | none | 52 after the clock tree, 83 after repair (run R14); 137 and 172 before the port strips were freed (run E5) | runs |
-| detailed route | no violations | 9 after 20 passes, no antenna repair (run R14); 2,683 after ten passes on the earlier placement (run R13) | runs |
+| global route overflow | none | 54 after repair (run R16); 83 (run R15, the flow of run R14) | runs |
+| detailed route | no violations | 0 after 8 passes (run R16's route); after the ECO 8 in 11 passes (run R16) and 0 in 27 (run R16b); sign-off finds 3 shorts and 1 spacing miss on run R16 | runs, sign-off |
 | static IR drop at 1.25 times, each activity | 24 mV | 12.1 mV worst on run R14's final database, from the ten taps | IR script |
-| memory BIST on all 12 macros | pass | pass on the RTL (bench) and on run R12b's final netlist (gate simulation) | bench, sign-off |
+| memory BIST on all 12 macros | pass | pass on the RTL (bench) and on run R16's ECO netlist (gate simulation in sign-off) | bench, sign-off |
 
 ## Building
 
