@@ -182,3 +182,35 @@ is of the ECO database that sign-off judged, while the ECO starts from the final
 build where sign-off has already run, the ECO would read parasitics of another layout. Runs R15,
 R16 and R16b each ran their ECO before any sign-off in their build and read the final stage's own
 extraction.
+
+The project's checks on run R16
+-------------------------------
+
+The checks ran twice on run R16's ECO database: by hand while sign-off's rule check ran (``make
+-k -j4 checks`` with a folder of their own, then ``make ir_drop power_ratio`` once commit cfb6e8d
+had given the activity simulation a target of its own), and within ``make signoff``. Under
+``-j4`` the two power checks had each started the activity simulation in one folder, and the
+second one's Verilator build failed::
+
+    FAIL activity: verilator failed with exit code 2, log in build/eqp/checks_hand/activity/verilate.log
+
+Their lines::
+
+    PASS xcheck: 0 of 8 control outputs unknown over 668 core cycles after reset
+    FAIL clock_skew: 5 of 12 macros clocked 0.5 to 0.7 ns early at the slow corner, slow skew 0.851 ns,
+         insertion 3.674 ns, slow macro lead 0.510 to 0.795 ns, fast skew 0.318 ns, insertion 1.467 ns,
+         fast macro lead 0.174 to 0.315 ns (eco.odb, parasitics extracted (eco_slow.spef, eco_fast.spef))
+    FAIL flat_timing: func: negative slack in eco.odb: slow setup -1.049 ns, slow hold -0.099 ns, fast hold -0.036 ns
+    FAIL flat_timing: shift: negative slack in eco.odb: slow hold -0.448 ns, fast hold -0.240 ns
+    FAIL flat_timing: mbist: negative slack in eco.odb: slow setup -1.049 ns, slow hold -0.448 ns, fast hold -0.240 ns
+    PASS scan_shift: lengths 1763 1763 1763 1763 1763 1763 1763 1763, spread 0.0%
+    PASS activity: 3 runs of eco.odb counted
+    workload: 63.73 mW, at 1.25 times VDD 9.2 mV, VSS 6.3 mV
+    power_virus: 85.78 mW, at 1.25 times VDD 10.2 mV, VSS 7.9 mV
+    mbist: 129.82 mW, at 1.25 times VDD 12.9 mV, VSS 10.5 mV
+    PASS ir_drop: worst 12.9 mV at 1.25 times each run's power, 24 mV a rail allowed (eco.odb)
+    PASS power_ratio: 1.35 (power virus 85.78 mW over workload 63.73 mW, at least 1.3), eco.odb
+
+The read-latency proof passed in both. The macros' lead after the tree (0.537 to 0.669 ns) was
+measured on placement parasitics; on the extracted ECO database the other seven lead by more
+than 0.7 ns (up to 0.795 ns), so the branch delays are to be set again on routed parasitics.

@@ -47,6 +47,12 @@ combining bank's BIST enable at 5.33 ns; 5 over capacitance). Run R16b, the same
 through the ECO with the router's default limit of 64 passes, reaches 0 router violations after 27
 passes; its sign-off had not finished when these figures were written.
 
+The project's checks on run R16's ECO database (`make checks`, as `make signoff` runs them): the
+four-state reset simulation (no control output unknown), the read-latency proof, scan shift (8
+chains of 1,763, each shifting its pattern out), power ratio (1.35) and IR drop (12.9 mV worst,
+every activity) pass; clock skew (5 of 12 macros in their 0.5 to 0.7 ns window on extracted wires,
+register skew 0.851 ns) and flat timing (every mode) fail.
+
 | item | state |
 |---|---|
 | specification, interface, engine and combining chapters, integration notes, design review | written |
@@ -86,10 +92,10 @@ the runs named in runs/ (table of runs).
 | macro clock lead | 0.5 to 0.7 ns | 0.537 to 0.669 ns after the clock tree, 12 of 12; 0.510 to 0.795 ns, 5 of 12, on run R16's extracted ECO database, where register skew is 0.851 ns slow | runs, skew script |
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% | sign-off |
 | coverage | 90% lines and branches | 99.5%, 99.4% | sign-off |
-| power virus over workload | at least 1.3 | 1.36 (78.82 mW over 58.15 mW) on run R14's final database with extracted parasitics | power-ratio script |
+| power virus over workload | at least 1.3 | 1.35 (85.78 mW over 63.73 mW) on run R16's ECO database with extracted parasitics | power-ratio script |
 | global route overflow | none | 54 after repair (run R16); 83 (run R15, the flow of run R14) | runs |
 | detailed route | no violations | 0 after 8 passes (run R16's route); after the ECO 8 in 11 passes (run R16) and 0 in 27 (run R16b); sign-off finds 3 shorts and 1 spacing miss on run R16 | runs, sign-off |
-| static IR drop at 1.25 times, each activity | 24 mV | 12.1 mV worst on run R14's final database, from the ten taps | IR script |
+| static IR drop at 1.25 times, each activity | 24 mV | 12.9 mV worst on run R16's ECO database, from the ten taps | IR script |
 | memory BIST on all 12 macros | pass | pass on the RTL (bench) and on run R16's ECO netlist (gate simulation in sign-off) | bench, sign-off |
 
 ## Building
