@@ -588,12 +588,12 @@ Records of the runs that decided something follow the table.
      - 1,914,078
    * - Run R16b, run R16's final database through the ECO with up to 64 router passes
      - dc6584b (4 threads)
-     - ECO (sign-off not complete in this record)
+     - ECO and sign-off (SIGNOFF FAIL; project checks not complete in this record)
      - -1.050
      - -8.4
      - -0.099
      - 54
-     - 0 router violations, 462 antenna nets
+     - 0 router violations; sign-off 3 TopMetal1 rule violations, no short, 462 antenna nets
      - 1,914,078
 
 .. toctree::

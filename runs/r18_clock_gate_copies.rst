@@ -214,3 +214,25 @@ Their lines::
 The read-latency proof passed in both. The macros' lead after the tree (0.537 to 0.669 ns) was
 measured on placement parasitics; on the extracted ECO database the other seven lead by more
 than 0.7 ns (up to 0.795 ns), so the branch delays are to be set again on routed parasitics.
+
+Sign-off of run R16b
+--------------------
+
+``make -j3 signoff THREADS=8 ANTENNA_ROUNDS=0 SIGNOFF_FLAGS=--record`` on run R16b's ECO database
+(0 router violations), in every mode and corner::
+
+    SIGNOFF FAIL eqp (not signed off): 22 passed; failed: lvs, clocks; open: routing, antenna, drc,
+    slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    FAIL  lvs          12 of 13 items passed, 1231 s
+            fail pending/*: nothing fails under the pending row eqp:lvs: remove the row
+    OPEN  routing      5 of 6 items passed, 1367 s
+            fail rules/Metal_Spacing/TopMetal1: 2 in build/signoff/eqp/routing/violations.txt: VDD and net25308
+            at 999.250 292.950 um, desc_rdata[333] and u_xbar.g_bank[1].g_queue.u_port.u_sram.din[5] at 887.080 290.430 um
+    OPEN  drc          3 of 5 items passed, 5576 s
+            fail rule/TM1.a: 1 of '5.22. TM1.a: Min. TopMetal1 width: 1.64 μm.' at (795.26, 1031.60) in eqp
+            fail rule/TM1.b: 2 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 μm.' at (887.08, 290.43) in eqp, (999.25, 292.95) in eqp
+
+lvs and clocks fail only on pending rows that match nothing. Antenna (462 nets), slack and
+electrical are open with run R16's figures. The layout is clean of shorts, and what is left of
+routing and drc is TopMetal1 alone. The project's checks of ``make signoff`` were still running
+when this record was written.

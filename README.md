@@ -45,7 +45,11 @@ this run), slack (setup -1.050 ns in func and mbist; hold -0.099 ns in func and 
 inputs in shift and mbist) and electrical (28 slow-corner pins over the slew limit, worst a
 combining bank's BIST enable at 5.33 ns; 5 over capacitance). Run R16b, the same final database
 through the ECO with the router's default limit of 64 passes, reaches 0 router violations after 27
-passes; its sign-off had not finished when these figures were written.
+passes. Its sign-off (`make -j3 signoff THREADS=8 ANTENNA_ROUNDS=0 SIGNOFF_FLAGS=--record`, same
+commit) found no short: lvs passes every item and fails only on the pending row written for run
+R16, routing keeps 2 TopMetal1 spacing misses and drc 3 TopMetal1 misses (TM1.a once, TM1.b
+twice); the other checks end as in run R16 (SIGNOFF FAIL, 22 pass). Its project checks had not
+finished when these figures were written.
 
 The project's checks on run R16's ECO database (`make checks`, as `make signoff` runs them): the
 four-state reset simulation (no control output unknown), the read-latency proof, scan shift (8
