@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 BUILD_DIR ?= build/eqp
 DESIGN_JSON ?= design.json
 export THREADS BUILD_DIR DESIGN_JSON
@@ -103,9 +103,10 @@ final: route
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/final.def flow/gds.py,$(BUILD_DIR)/final.gds,klayout -zz -r flow/gds.py)
 
-# The ECO works on a copy of the final database and streams its own GDS.
+# The ECO is a loop of repair, route and extraction rounds on the final
+# database, and streams its own GDS.
 eco: final
-	$(call stage,eco,$(BUILD_DIR)/final.odb $(BACK_END) flow/routing.tcl flow/eco.tcl,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef $(BACK_END) flow/routing.tcl flow/eco.tcl flow/eco.sh,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def,bash flow/eco.sh)
 	$(call stage,eco_gds,$(BUILD_DIR)/eco.def flow/gds.py,$(BUILD_DIR)/eco.gds,GDS_STAGE=eco klayout -zz -r flow/gds.py)
 	@cat $(BUILD_DIR)/reports/eco.txt
 

@@ -1,0 +1,45 @@
+#!/bin/bash
+# ECO loop on the final database: each round is a functional session and a
+# test session of flow/eco.tcl, each on the previous session's routed and
+# extracted database. The loop stops after a round that touched no net, or
+# one that gained nothing on the functional slack.
+set -eo pipefail
+build=${BUILD_DIR:-build/eqp}
+rounds=${ECO_ROUNDS:-3}
+openroad="openroad -exit -no_init"
+
+figure() {
+    awk -v corner="$2" -v field="$3" '$1 == corner && $2 == "setup" { print (field == "setup" ? $3 : $8) }' "$1"
+}
+
+input=$build/final
+previous=""
+for round in $(seq 1 "$rounds"); do
+    for mode in func test; do
+        output=$build/eco_${round}_$mode
+        echo "eco round $round, $mode"
+        ECO_INPUT=$input ECO_OUTPUT=$output ECO_MODE=$mode $openroad flow/eco.tcl
+        input=$output
+    done
+    report=$build/reports/eco_${round}_func.txt
+    grep "" "$report" "$build/reports/eco_${round}_test.txt"
+
+    if grep -qx "nets rerouted 0" "$report" && grep -qx "nets rerouted 0" "$build/reports/eco_${round}_test.txt"; then
+        echo "eco: round $round touched no net"
+        break
+    fi
+    setup=$(figure "$report" slow setup)
+    hold=$(figure "$report" slow hold)
+    if [ -n "$previous" ] && awk -v s="$setup" -v h="$hold" -v p="$previous" \
+        'BEGIN { split(p, v, " "); exit !(s < v[1] + 0.005 && h < v[2] + 0.005) }'; then
+        echo "eco: round $round gained nothing on slack ($setup, $hold against $previous)"
+        break
+    fi
+    previous="$setup $hold"
+done
+
+# the last session's results are the ECO's
+for suffix in .odb .def .v .spef _slow.spef _fast.spef; do
+    cp "$input$suffix" "$build/eco$suffix"
+done
+cp "$build/reports/$(basename "$input").txt" "$build/reports/eco.txt"
