@@ -27,7 +27,7 @@ check_placement -verbose
 # number of search and repair passes, and the rounds of antenna repair, can
 # be lowered for a trial route.
 set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 2}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 1}]
 set route_args [list -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter $iterations]
 set violations [detailed_route_counted {*}$route_args]
 

@@ -47,12 +47,19 @@ utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose
 set overflow [routed_overflow [utl::teeStringEnd]]
 
-# Antennas are repaired once the wires are laid. At global route the repair
-# rerouted 4,893 nets after its first diodes and spent over 45 minutes in
-# congestion passes without finishing its first iteration.
+# antennas
+# Diodes go in on the global route, before any wire is laid. On run R16's
+# global route the repair found 500 nets and left none after three rounds,
+# in a minute, where one round after the detailed route had set the router
+# back to 35,539 violations. Without -allow_congestion it spent over 45
+# minutes in congestion passes.
+hold_macro_outputs 0
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30 -allow_congestion
+hold_macro_outputs 1
+set antennas [check_antennas]
 check_placement -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay min -format end -group_path_count 5
-write_stage_report route_global [list "global route overflow $overflow"]
+write_stage_report route_global [list "global route overflow $overflow" "antenna violations $antennas"]
 write_db $build_dir/route_global.odb
 
