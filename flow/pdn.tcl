@@ -55,10 +55,32 @@ foreach net_name {VDD VSS} {
             }
         }
     }
+    set vias {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[$via getTopLayer] eq $layer} {
+                lappend vias $box
+            }
+        }
+    }
     dict for {span boxes} $straps {
         set wire [[lindex $boxes 0] getSWire]
         set bottom [lindex [lsort -integer [lmap box $boxes {$box yMin}]] 0]
         set top [lindex [lsort -integer -decreasing [lmap box $boxes {$box yMax}]] 0]
+        # A via where a Metal5 strap ends on the strap's end overhung it by
+        # 0.03 um on run R16 (TM1.a at the north end). The strap is drawn
+        # over every via that it holds.
+        foreach via $vias {
+            if {[$via xMax] <= [lindex $span 0] || [$via xMin] >= [lindex $span 1]} continue
+            if {[$via yMax] < $bottom || [$via yMin] > $top} continue
+            set bottom [expr {min($bottom, [$via yMin])}]
+            set top [expr {max($top, [$via yMax])}]
+        }
         foreach box $boxes {
             odb::dbSBox_destroy $box
         }
