@@ -43,8 +43,14 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental -allow_congestion
+
+# The repairs' incremental routes leave overflow (54 on run R16). The whole
+# design is routed again with up to 100 rounds against congestion, which
+# took run R16's repaired layout to none in seven minutes.
 utl::teeStringBegin
-global_route -end_incremental -allow_congestion -verbose
+global_route -verbose -allow_congestion -congestion_iterations 100 \
+    -congestion_report_file $build_dir/reports/route_congestion.rpt
 set overflow [routed_overflow [utl::teeStringEnd]]
 
 # antennas
