@@ -1,7 +1,9 @@
-# Wire parasitics for the estimates at every stage, fitted by scripts/wire_rc_fit.py
-# on the extracted routing of run R16 (commit dc6584b). Capacitance at the slow
-# corner carries the extraction's factor of 1.12 and at the fast corner 0.88, as
-# sign-off reads them. Resistance is the extraction's nominal value at both.
+# Wire parasitics for the estimates at every stage, written by scripts/wire_rc_fit.py
+# from the extracted routing of run R16 (commit dc6584b). Layer and via values are
+# fitted on the routed length of each layer and the cut count, and the wire values
+# of the placement estimate on the Steiner length. Capacitance carries the factor of
+# 1.12 at the slow corner and 0.88 at the fast one, as sign-off reads it, and
+# resistance is the extraction's nominal value at both.
 # Metal1 carries only pin access, so it takes the kit's sheet resistance and
 # the capacitance of Metal2.
 proc set_wire_parasitics {} {

@@ -245,7 +245,7 @@ def main():
     print(f"nets: {len(critical)} on the worst paths, {len(signal) - len(critical)} long signal nets, {len(clock)} clock nets")
 
     fast_ratio = numpy.median([extracted_fast[n][0] / extracted[n][0] for n in signal if extracted[n][0] > 0])
-    print(f"fast to slow extracted capacitance, median ratio {fast_ratio:.4f}")
+    print(f"fast over slow extracted capacitance, median ratio {fast_ratio:.4f} (sign-off's factors give {FAST_SCALE / SLOW_SCALE:.4f})")
     header_check = numpy.median([extracted[n][1] / extracted[n][0] for n in signal if extracted[n][0] > 0])
     print(f"extracted capacitance, listed over header total, median {header_check:.4f}")
 
@@ -459,10 +459,12 @@ def main():
 
 def write_wire_rc(c_layer, r_layer, wire_values):
     lines = [
-        "# Wire parasitics for the estimates at every stage, fitted by scripts/wire_rc_fit.py",
-        "# on the extracted routing of run R16 (commit dc6584b). Capacitance at the slow",
-        "# corner carries the extraction's factor of 1.12 and at the fast corner 0.88, as",
-        "# sign-off reads them. Resistance is the extraction's nominal value at both.",
+        "# Wire parasitics for the estimates at every stage, written by scripts/wire_rc_fit.py",
+        "# from the extracted routing of run R16 (commit dc6584b). Layer and via values are",
+        "# fitted on the routed length of each layer and the cut count, and the wire values",
+        "# of the placement estimate on the Steiner length. Capacitance carries the factor of",
+        "# 1.12 at the slow corner and 0.88 at the fast one, as sign-off reads it, and",
+        "# resistance is the extraction's nominal value at both.",
         "# Metal1 carries only pin access, so it takes the kit's sheet resistance and",
         "# the capacitance of Metal2.",
         "proc set_wire_parasitics {} {",
