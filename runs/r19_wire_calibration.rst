@@ -320,7 +320,9 @@ Not checked
 - The values were not used in a run of the flow, so their effect on repair, area and run time
   is not known.
 - The fit rests on one routed database. It was not checked on another run.
-- Hold, and timing at the fast corner, were not compared. The flow's ``final_fast.spef`` has
+- Hold, and timing at the fast corner, were not compared path by path. Worst hold at global route
+  reads -0.143 ns slow and -0.064 ns fast with the fitted values (platform: -0.129 and
+  -0.183), against -0.262 and -0.090 on the extracted final database. The flow's ``final_fast.spef`` has
   0.786 times the nominal capacitance on every net compared (400 nets), not 0.88, while
   ``final_slow.spef`` has 1.120. The fast values here follow sign-off's 0.88.
 - The placement estimate was measured on the routed netlist with the clock tree built, not on
