@@ -18,6 +18,7 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM
 }
 
 # corners
+source flow/wire_rc.tcl
 define_corners slow fast
 foreach lib $slow_libs {
     read_liberty -corner slow $lib
@@ -34,7 +35,7 @@ foreach lef $macro_lefs {
 }
 
 # Reads a stage's netlist or database and then sets what needs a linked
-# design: the platform's wire parasitics and the cells that repair must leave
+# design: the wire parasitics fitted to the routed extraction, and the cells that repair must leave
 # alone, which are the clock gates and cells the platform bars. The smallest
 # buffer is barred too: repair built fanout trees of it at up to 0.9 ns a
 # level, and without it the same placement repaired to a TNS of -106 ns with
@@ -46,7 +47,7 @@ proc read_design {file} {
         read_verilog $file
         link_design eqp
     }
-    source $::platform/setRC.tcl
+    set_wire_parasitics
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 }
 

@@ -768,7 +768,7 @@ estimate_parasitics -placement
 # port budgets count from the registers' mean arrival.
 read_flow_constraints
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

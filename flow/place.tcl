@@ -164,9 +164,11 @@ repair_design
 
 # setup repair at the slow corner, so that the placed slack shows the logic
 # and not the fanout trees that repair_design builds. Three passes still
-# gained 1.3 ns in the last of them, so ten are allowed.
+# gained 1.3 ns in the last of them, so ten are allowed. The margin here and
+# at the clock tree (0.3 ns) and global route (0.2 ns) covers what the fitted
+# estimates still read better than the routed extraction on run R16.
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 detailed_placement
 
 # the same repair again at the flow's slew limit
@@ -174,13 +176,13 @@ set_flow_slew_limit
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 detailed_placement
 
 # Legalization moves the repaired cells, which cost 0.49 ns on the frozen
 # RTL, so setup is repaired once more on the legal placement.
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

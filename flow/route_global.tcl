@@ -30,7 +30,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 3
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
