@@ -49,12 +49,15 @@ proc write_stage_report {stage {lines {}}} {
 # is moved by 12% up at the slow corner and down at the fast one, as sign-off
 # does. Extraction changes the router's wires, so the database is written
 # first.
+# adjust_rc takes its factor against the extraction that it last scaled and
+# not against a new one: after a second extraction the fast corner came out
+# at 0.88/1.12 of nominal. Both corners are therefore scaled from one
+# extraction.
 proc read_extracted_parasitics {name} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::build_dir/$name.spef
     foreach {corner scale} {slow 1.12 fast 0.88} {
-        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
         adjust_rc -cc_factor $scale -gndc_factor $scale
         write_spef $::build_dir/${name}_$corner.spef
         read_spef -corner $corner $::build_dir/${name}_$corner.spef
