@@ -127,12 +127,18 @@ early: place
 	signoff run signoff/eqp.toml --early $(BUILD_DIR)/place.odb
 
 # The ECO's database and GDS are the ones signed off. Sign-off and the
-# project's checks all run, and the target fails if any of them fails.
+# project's checks run side by side, each with its own log, and the target
+# fails if any of them fails.
 SIGNOFF_FLAGS ?=
 signoff: eco
-	@status=0; \
-	signoff run signoff/eqp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	@mkdir -p $(LOGS)
+	@signoff run signoff/eqp.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 & signoff_job=$$!; \
+	$(MAKE) --no-print-directory -k checks > $(LOGS)/checks.log 2>&1 & checks_job=$$!; \
+	status=0; \
+	wait $$signoff_job || status=1; \
+	wait $$checks_job || status=1; \
+	cat $(LOGS)/signoff.log; \
+	grep -E "^(PASS|FAIL)|^[a-z_]+: " $(LOGS)/checks.log || true; \
 	exit $$status
 
 # tests and proofs
