@@ -11,4 +11,10 @@ proc set_routing_resources {} {
     set_global_routing_layer_adjustment Metal2 0.3
     set_global_routing_layer_adjustment Metal3 0.2
     set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+
+    # The detailed router also lays TopMetal1 wires off the layer's tracks,
+    # where a Metal5 wire ends, and lost track of their spacing to the straps
+    # and to other wires (run R16b). The flag holds the layer to its tracks.
+    # It steers the router's search only, and leaves its rule check as it is.
+    [[ord::get_db_tech] findLayer TopMetal1] setRightWayOnGridOnly 1
 }

@@ -617,3 +617,4 @@ Records of the runs that decided something follow the table.
    r16_port_strips
    r17_routed_strips
    r18_clock_gate_copies
+   r21_topmetal1_spacing
