@@ -618,3 +618,4 @@ Records of the runs that decided something follow the table.
    r17_routed_strips
    r18_clock_gate_copies
    r19_wire_calibration
+   r21_topmetal1_spacing
