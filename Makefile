@@ -35,7 +35,7 @@ else \
 fi
 endef
 
-.PHONY: synth units constraints floorplan pdn place groute cts route_global route final gds eco views check check_floorplan signoff early test lint formal model clean
+.PHONY: synth units constraints floorplan pdn place groute cts route_global route final gds eco views views_readback check check_floorplan signoff early test lint formal model clean
 
 # synthesis
 # ABC hangs where TMPDIR is long and TERM is unset, as in CI.
@@ -110,16 +110,26 @@ eco: final
 	@cat $(BUILD_DIR)/reports/eco.txt
 
 # hand-off views, one session each
+# The constraints name the register nearest each clock's mean arrival, so
+# they are written on the ECO's extracted wires.
 VIEW_INPUTS := $(BUILD_DIR)/eco.odb flow/views.tcl $(SDC)
+VIEWS := $(BUILD_DIR)/views
 views: eco
-	$(call stage,views_abstract,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp.lef $(BUILD_DIR)/views/eqp.v,VIEW=abstract $(OPENROAD) flow/views.tcl)
-	$(call stage,views_slow,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp_slow.lib $(BUILD_DIR)/views/eqp_slow.spef,VIEW=slow $(OPENROAD) flow/views.tcl)
-	$(call stage,views_typ,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp_typ.lib $(BUILD_DIR)/views/eqp_typ.spef,VIEW=typ $(OPENROAD) flow/views.tcl)
-	$(call stage,views_fast,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp_fast.lib $(BUILD_DIR)/views/eqp_fast.spef,VIEW=fast $(OPENROAD) flow/views.tcl)
-	$(call stage,views_func,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp_func.sdc,VIEW=func $(OPENROAD) flow/views.tcl)
-	$(call stage,views_shift,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp_shift.sdc,VIEW=shift $(OPENROAD) flow/views.tcl)
-	$(call stage,views_mbist,$(VIEW_INPUTS),$(BUILD_DIR)/views/eqp_mbist.sdc,VIEW=mbist $(OPENROAD) flow/views.tcl)
-	cp $(BUILD_DIR)/eco.gds $(BUILD_DIR)/views/eqp.gds
+	$(call stage,views_abstract,$(VIEW_INPUTS),$(VIEWS)/eqp.lef $(VIEWS)/eqp.v $(VIEWS)/eqp_supplies.v,VIEW=abstract $(OPENROAD) flow/views.tcl)
+	$(call stage,views_slow,$(VIEW_INPUTS),$(VIEWS)/eqp_slow.lib $(VIEWS)/eqp_slow.spef,VIEW=slow $(OPENROAD) flow/views.tcl)
+	$(call stage,views_typ,$(VIEW_INPUTS),$(VIEWS)/eqp_typ.lib $(VIEWS)/eqp_typ.spef,VIEW=typ $(OPENROAD) flow/views.tcl)
+	$(call stage,views_fast,$(VIEW_INPUTS),$(VIEWS)/eqp_fast.lib $(VIEWS)/eqp_fast.spef,VIEW=fast $(OPENROAD) flow/views.tcl)
+	$(call stage,views_func,$(VIEW_INPUTS) $(BUILD_DIR)/eco_slow.spef $(BUILD_DIR)/eco_fast.spef,$(VIEWS)/eqp_func.sdc,VIEW=func $(OPENROAD) flow/views.tcl)
+	$(call stage,views_shift,$(VIEW_INPUTS) $(BUILD_DIR)/eco_slow.spef $(BUILD_DIR)/eco_fast.spef,$(VIEWS)/eqp_shift.sdc,VIEW=shift $(OPENROAD) flow/views.tcl)
+	$(call stage,views_mbist,$(VIEW_INPUTS) $(BUILD_DIR)/eco_slow.spef $(BUILD_DIR)/eco_fast.spef,$(VIEWS)/eqp_mbist.sdc,VIEW=mbist $(OPENROAD) flow/views.tcl)
+	$(call stage,views_test,$(BUILD_DIR)/eco.odb $(VIEWS)/eqp.v $(SDC) rtl/jtag_tap.sv scripts/test_view.py scripts/scan_shift.tcl,$(VIEWS)/eqp_test.json,python3 scripts/test_view.py)
+	cp $(BUILD_DIR)/eco.gds $(VIEWS)/eqp.gds
+
+# Each view is read once by the tool that consumes it: the abstract and the
+# models by OpenROAD, the netlists, parasitics and constraints by OpenSTA,
+# and the GDS by KLayout against the abstract.
+views_readback: views
+	python3 scripts/read_views.py
 
 # sign-off
 early: place

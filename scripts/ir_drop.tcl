@@ -62,10 +62,57 @@ foreach net {VDD VSS} {
 set_pdnsim_net_voltage -net VDD -voltage 1.2
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
+# Reads a solved voltage file and gives the worst drop (or rise on VSS) in
+# volts at a cell's supply pin, with its place and instance. Fill cells lie
+# everywhere and tell nothing of the logic, so they are passed over.
+proc worst_point {file net} {
+    set channel [open $file]
+    gets $channel
+    set worst {}
+    while {[gets $channel line] >= 0} {
+        lassign [split $line ,] instance terminal layer x y voltage
+        if {[string match FILLER_* $instance] || [string match *_fill_* $instance]} continue
+        set drop [expr {$net eq "VDD" ? 1.2 - $voltage : $voltage}]
+        if {$worst eq "" || $drop > [lindex $worst 0]} {
+            set worst [list $drop $x $y $instance $layer]
+        }
+    }
+    close $channel
+    return $worst
+}
+
+# The current of a tap is the sum of the currents in the grid resistors that
+# leave its TopMetal1 nodes, which lie within the 10 um square of the source.
+proc tap_currents {file points} {
+    set currents [lrepeat [llength $points] 0.0]
+    set channel [open $file]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        if {[string first TopMetal1 $line] < 0} continue
+        lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
+        set index 0
+        foreach point $points {
+            lassign $point x y
+            set inside0 [expr {$layer0 eq "TopMetal1" && abs($x0 - $x) <= 5.0 && abs($y0 - $y) <= 5.0}]
+            set inside1 [expr {$layer1 eq "TopMetal1" && abs($x1 - $x) <= 5.0 && abs($y1 - $y) <= 5.0}]
+            if {$inside0 != $inside1} {
+                lset currents $index [expr {[lindex $currents $index] + $current}]
+            }
+            incr index
+        }
+    }
+    close $channel
+    return $currents
+}
+
 # static drop is linear in the current, so the drop at 1.25 times the power is
 # the solved drop scaled by 1.25
 set worst 0.0
 set failures {}
+set results [open $folder/results.csv w]
+puts $results "run,net,power_mw,drop_mv,worst_cell_drop_mv,x_um,y_um,instance"
+set tap_table [open $folder/taps.csv w]
+puts $tap_table "run,net,x_um,y_um,current_ma"
 foreach test $runs {
     lassign [set_activity $activity($test)] share
     if {$share < 0.95} {
@@ -73,9 +120,13 @@ foreach test $runs {
     }
     set power [expr {1e3 * [total_power]}]
     set drops {}
+    set places {}
     foreach net {VDD VSS} {
+        set voltages $folder/${test}_$net.voltage
+        set resistors $folder/${test}_$net.current
         utl::teeStringBegin
-        set failed [catch {analyze_power_grid -net $net -vsrc $folder/$net.vsrc} message]
+        set failed [catch {analyze_power_grid -net $net -vsrc $folder/$net.vsrc -voltage_file $voltages \
+            -enable_em -em_outfile $resistors} message]
         set report [utl::teeStringEnd]
         if {$failed || ![regexp -line {^Worstcase IR drop\s*:\s*(\S+) V} $report -> drop]} {
             fail "analyze_power_grid on $net for the $test run: $message"
@@ -86,9 +137,38 @@ foreach test $runs {
             lappend failures [format "%s %s %.1f mV" $test $net $scaled]
         }
         lappend drops [format "%s %.1f mV" $net $scaled]
+
+        # where the drop is worst, and what each tap carries
+        lassign [worst_point $voltages $net] cell_drop x y instance layer
+        lappend places [format "%s %.1f mV at (%.1f, %.1f) um, %s" $net [expr {$scale * 1e3 * $cell_drop}] $x $y $instance]
+        puts $results [format "%s,%s,%.2f,%.2f,%.2f,%.1f,%.1f,%s" $test $net $power $scaled \
+            [expr {$scale * 1e3 * $cell_drop}] $x $y $instance]
+        set points {}
+        foreach line [split [exec cat $folder/$net.vsrc] \n] {
+            lappend points [lrange [split $line ,] 0 1]
+        }
+        set currents [tap_currents $resistors $points]
+        set taps [lmap point $points current $currents {format "%.0f %.1f" [lindex $point 0] [expr {1e3 * $current}]}]
+        foreach point $points current $currents {
+            puts $tap_table [format "%s,%s,%s,%s,%.2f" $test $net {*}$point [expr {1e3 * $current}]]
+        }
+        puts [format "%s %s taps (x um, mA at the run's power): %s, sum %.1f mA, power over supply %.1f mA" $test $net \
+            [join $taps {, }] [expr {1e3 * [tcl::mathop::+ {*}$currents]}] [expr {$power / 1.2}]]
     }
     puts [format "%s: %.2f mW, at 1.25 times %s" $test $power [join $drops {, }]]
+    puts [format "%s worst cells at 1.25 times: %s" $test [join $places {; }]]
 }
+
+close $results
+close $tap_table
+
+# drop map of the power-virus run
+set map $folder/power_virus_drop.png
+if {[catch {exec python3 scripts/drop_map.py $folder/power_virus_VDD.voltage $folder/power_virus_VSS.voltage \
+        $folder/VDD.vsrc $folder/VSS.vsrc $scale $map} message]} {
+    fail "no drop map: $message"
+}
+puts "drop map of the power-virus run at 1.25 times: $map"
 
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 puts [format "%s ir_drop: worst %.1f mV at 1.25 times each run's power, %.0f mV a rail allowed%s (%s)" $verdict $worst \

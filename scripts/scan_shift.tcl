@@ -36,8 +36,9 @@ proc scan_loads {net} {
     return $found
 }
 
-# chain lengths
+# chain lengths and order
 set lines {}
+set order {}
 set visited [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
     set term [$block findBTerm "scan_in\[$chain\]"]
@@ -68,6 +69,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
             error "[plain_name $flop] is reached twice, from chains [dict get $visited $flop] and $chain"
         }
         dict set visited $flop $chain
+        lappend order "chain $chain [plain_name $flop] [[$flop getMaster] getName]"
         incr length
         set net [[$flop findITerm Q] getNet]
         if {$net eq "NULL"} {
@@ -80,4 +82,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set channel [open $::env(SCAN_CHAINS) w]
 puts $channel [join $lines \n]
 close $channel
-write_verilog $::env(NETLIST)
+
+# The hand-off's test view reads the order, and the shift check the netlist.
+if {[info exists ::env(SCAN_ORDER)]} {
+    set channel [open $::env(SCAN_ORDER) w]
+    puts $channel [join $order \n]
+    close $channel
+}
+if {[info exists ::env(NETLIST)]} {
+    write_verilog $::env(NETLIST)
+}
