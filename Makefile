@@ -35,7 +35,7 @@ else \
 fi
 endef
 
-.PHONY: synth units constraints floorplan pdn place groute cts route_global route final gds eco views views_readback check check_floorplan signoff early test lint formal model clean
+.PHONY: synth units constraints floorplan pdn place groute cts route_global route final gds eco views views_readback integration_tables check check_floorplan signoff early test lint formal model clean
 
 # synthesis
 # ABC hangs where TMPDIR is long and TERM is unset, as in CI.
@@ -130,6 +130,13 @@ views: eco
 # and the GDS by KLayout against the abstract.
 views_readback: views
 	python3 scripts/read_views.py
+
+# The tables of the integration notes are written from the views, their
+# read-back and the IR check, which must have run on the same database.
+# RUN_NAME names where the figures come from, for example run R16b.
+RUN_NAME ?= the ECO database of $(BUILD_DIR)
+integration_tables:
+	python3 scripts/integration_tables.py "$(RUN_NAME)"
 
 # sign-off
 early: place

@@ -6,14 +6,23 @@ and the channel decoder on the south, with the card controller's register port, 
 scan ports on the west. Its ports and registers are specified in :doc:`interface`, and its
 floorplan, clocking and budgets in :doc:`specification`.
 
+The figures in these notes are those of run R16b, the ECO database of commit 7e8c2ae's flow. The
+tables are written by scripts from the build's views and checks, and each says so. The block is
+not signed off (see Known limitations).
+
 Neighbors and pins
 ------------------
 
 The front end's down-converter drives the intake stream, which enters at the north centre together
 with ``clk_core`` and ``rst_core_n``. The soft-value output leaves at the south centre to the channel
 decoder. The register port, ``clk_reg``, ``rst_reg_n``, the TAP and the scan ports are on the west
-edge, and the east edge has no pins. The placement of every port is given in the specification,
-section Floorplan.
+edge, and the east edge has no pins. Signal pins are 0.2 um wide and 2 um deep, on Metal4 on the
+north and south edges and on Metal3 on the west edge.
+
+.. include:: integration_pins.inc
+
+Port budgets
+------------
 
 The block's port budgets assume that the neighbors launch and capture at registers of their own:
 
@@ -33,10 +42,21 @@ The block's port budgets assume that the neighbors launch and capture at registe
    * - ``reg_*``
      - ``clk_reg``
      - 12.8 ns
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 10.0 ns
+   * - ``scan_en``, ``scan_in[*]``, ``scan_out[*]``
+     - ``clk_core``
+     - 40% of the period of the mode
 
-Each port is driven as by ``sg13g2_buf_4`` and loaded with 10 fF. The delays count from the mean
-arrival of the block's clock at its port registers. ``clk_reg`` must reach the block together with
-the register signals from the card controller, since they are timed against it at the block's pins.
+Each input is driven as by ``sg13g2_buf_4`` and each output loaded with 10 fF. A delay counts from
+the clock's edge at the clock pin of one register of the block, the register whose arrival is
+nearest the mean arrival over all registers of that clock. The hand-off constraints give each port
+delay as a plain number with that register's clock pin as ``-reference_pin``, and name the register
+and the mean arrival at the head of the file. The chip therefore meets the budgets when its own
+launch and capture registers are clocked at the same time as the reference register, which is the
+block's clock pin arrival plus the mean insertion delay below. With ``test_mode`` at 1 the register
+port is timed against ``clk_core`` with 40% of its period each way.
 
 Clocks
 ------
@@ -65,6 +85,14 @@ Clocks
 In scan shift ``clk_core`` runs at 25 MHz. With ``test_mode`` at 1 the block clocks its ``clk_reg``
 domain from ``clk_core`` internally, and ``clk_reg`` is not used.
 
+The chip's clock tree must balance its registers on each interface against the block's registers
+behind the same ports. Their clock arrival, counted from the block's clock pin, is given below at
+the slow and fast corners. The Liberty models carry the range over all registers of each clock as
+``min_clock_tree_path`` and ``max_clock_tree_path``, which the chip's tree builder reads as the
+block's insertion delay.
+
+.. include:: integration_clocks.inc
+
 Resets
 ------
 
@@ -85,8 +113,8 @@ should therefore be reset with ``rst_core_n``, or discard a record under way whe
 ``trst_n`` can be taken from the chip's power-on reset or its TAP reset. ``tdo`` is a plain output,
 0 outside the shift states, so the chip's JTAG chain selects it with its own mux.
 
-Test mode
----------
+Test
+----
 
 ``test_mode`` may change only while ``rst_core_n`` and ``rst_reg_n`` are both asserted. A change
 while both clocks run can cut a ``clk_reg`` pulse short at the block's DFT clock mux. With
@@ -113,59 +141,120 @@ while both clocks run can cut a ``clk_reg`` pulse short at the block's DFT clock
      - 0
      - ``clk_core`` at 117 MHz
 
+The chains shift on the rising edge of ``clk_core`` without inversion. Their lengths and their
+order from each ``scan_in`` to its ``scan_out`` are listed in the test view, which also gives the
+modes and the TAP's instructions.
+
 A memory BIST run goes as follows. Assert both resets, set ``test_mode`` to 1 and release the
-resets. Start the run by MBIST_START through the TAP, and read MBIST_STATUS until done is 1.
-Then assert both resets, set ``test_mode`` to 0 and release them. The run overwrites every macro,
-so the core reset is required before traffic resumes, and every context must be opened as a new
-block before it is combined again. The status must be read before the core reset, which clears it.
+resets. Load MBIST_START (instruction 4'b1000) into the TAP's 4-bit instruction register and
+update its 1-bit data register with 1. Then load MBIST_STATUS (4'b1001) and read its 14 bits
+until bit 0 (done) is 1. Bit 1 is 1 when every macro passed, and bits 2 to 13 are the fail bits of
+the macros Q0 to Q3, C0 to C3, P0 to P2 and OB. Then assert both resets, set ``test_mode`` to 0 and
+release them. The run overwrites every macro, so the core reset is required before traffic resumes,
+and every context must be opened as a new block before it is combined again. The TAP keeps the
+status through the core reset, and a new start or ``trst_n`` clears it.
 
 Power and IR drop
 -----------------
 
 The block's supplies are ``VDD`` and ``VSS``, and ``VDDARRAY`` of the SRAMs is joined to ``VDD``
-inside the block. Each rail is fed at five taps, TopMetal1 pins of at least 10 by 20 um placed at
-mid-height of the core near x = (2k + 1) W / 10 for k = 0 to 4, where W is the block's width. The
-chip's TopMetal2 straps of each rail must pass over the five taps of that rail and connect to them
-there. TopMetal2 is otherwise the chip's: the block routes signals on Metal1 to TopMetal1 only.
+inside the block. Each rail is fed at five taps, TopMetal1 pins of 10 by 20 um on a TopMetal1
+strap of their rail at mid-height of the core, near x = (2k + 1) W / 10 for k = 0 to 4, where W is
+the block's width. The chip's TopMetal2 straps of each rail must pass over the five taps of that
+rail and connect to them there with TopVia2.
 
-In a hierarchy the IR drops of the levels add. The block's share is its locked limit of 1.6% of
-1.2 V (19.2 mV) on each rail at the power-virus power, read at the typical corner, from the taps to
-its cells. This is 24 mV at 1.25 times that power. The chip's own drop from its supply to the taps
-comes on top, and the chip must budget for the sum. The IR results of the block for the power-virus
-and sustained workloads are handed over with the final views.
+The block's limit is 24 mV a rail at 1.25 times the power-virus power, counted from the taps down
+to the cells. The drop of the chip's TopMetal2 straps from its supply to the taps adds to it, and
+the chip must budget for the sum. The share that the block used of its 24 mV is the worst drop in
+the last table below. Memory BIST draws more than the power virus, since it runs all 12 macros
+every cycle, so the chip's straps must carry the BIST current at the taps too.
+
+.. include:: integration_power.inc
+
+The power is Liberty power at the typical corner, with the switching of each net taken from a
+simulation of the routed netlist. The SRAMs' power is the kit's typical Liberty model alone, an
+energy for each clock edge by the state of the enables and a fixed leakage, with no slow or fast
+view of it. Every power, current and drop figure is therefore an estimate.
+
+Keep-outs
+---------
+
+The block occupies Metal1 to TopMetal1 over its whole outline, and its abstract obstructs those
+layers from edge to edge. The chip must place no cell and route no wire below TopMetal2 inside the
+outline. TopMetal2 is the chip's over the whole block: its supply straps land on the taps, and its
+signals may cross the block there.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final routed database and writes them to
-``build/eqp/views/``.
+``make views`` builds the views from the ECO's routed database, one tool session each, and writes
+them to ``build/eqp/views/``. ``make views_readback`` then reads each view once with the tool that
+consumes it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 45 35
+   :widths: 20 36 44
 
    * - View
      - File
      - Content
    * - GDS
      - ``eqp.gds``
-     - Layout, Metal1 to TopMetal1
+     - Layout, Metal1 to TopMetal1, with filler cells and no metal or active density fill. Pins are
+       drawn and labelled on each metal's pin layer, the supplies on the ten taps.
    * - LEF
      - ``eqp.lef``
-     - Abstract with pins, supply taps and obstructions
+     - Abstract with the outline, the signal pins, the ten taps as ``VDD`` and ``VSS`` pins, and
+       obstructions on Metal1 to TopMetal1
    * - Liberty
-     - ``eqp_slow_1p08V_125C.lib``, ``eqp_typ_1p20V_25C.lib``, ``eqp_fast_1p32V_m40C.lib``
-     - Timing model, one corner a file
+     - ``eqp_slow.lib``, ``eqp_typ.lib``, ``eqp_fast.lib``
+     - Timing model of the functional mode at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C
    * - Netlist
-     - ``eqp.v``
-     - Final netlist with scan
+     - ``eqp.v``, ``eqp_supplies.v``
+     - Routed netlist with scan, without and with the supply connections (the second for LVS)
    * - SPEF
-     - ``eqp_slow_1p08V_125C.spef``, ``eqp_typ_1p20V_25C.spef``, ``eqp_fast_1p32V_m40C.spef``
-     - Parasitics extracted from the final layout
+     - ``eqp_slow.spef``, ``eqp_typ.spef``, ``eqp_fast.spef``
+     - Parasitics of the routed layout, capacitance 12% up at slow and 12% down at fast
    * - SDC
      - ``eqp_func.sdc``, ``eqp_shift.sdc``, ``eqp_mbist.sdc``
-     - Constraints of each mode
+     - Constraints of each mode, standing alone
+   * - Test
+     - ``eqp_test.json``
+     - Modes, scan chains with their order, TAP instructions and memory BIST protocol
 
-Each Liberty view is written in a session with its corner alone, from constraints without a driving
-cell on the clock ports, so that the chip reads neither the slow clock-to-output at the fast corner
-nor a driver's delay inside the block's arcs.
+The Liberty models are written by OpenROAD's ``write_timing_model``, a session for each corner with
+that corner's libraries alone, so that the fast model does not take the slow clock-to-output. The
+constraints are read without their input drivers and output loads, which the chip supplies.
+
+Known limitations
+-----------------
+
+The block is not signed off. Its open items stand with their figures in the sign-off
+configuration's pending list. On the views of run R16b the functional mode misses setup by
+1.049 ns at the slow corner (``u_combiner.entry_data[137]`` to ``entry_data[10]``, inside the
+block) and hold by 0.099 ns, and the shift and BIST modes miss hold by 0.431 ns from ``scan_in[2]``.
+Sign-off of run R16b found 462 nets over the antenna ratio and three TopMetal1 width and spacing
+violations.
+
+The Liberty models are the block's timing without on-chip variation, since
+``write_timing_model`` takes no derating. The chip should add the derated figures below as margin
+at the block's ports, or time the ports flat from the netlist, its parasitics and the hand-off
+constraints. The models cover the functional mode, so the scan and BIST ports have no arcs.
+
+.. include:: integration_limits.inc
+
+The LEF abstract has no antenna figures. The chip's antenna repair therefore cannot see the gate
+area behind the block's inputs, and a chip net into the block can break the antenna rule in the
+GDS while the chip's own check passes. The chip should place an antenna diode (``sg13g2_antennanp``)
+beside each of the block's input pins.
+
+Incremental redundancy depends on the descriptor. The descriptor must name the puncturing scheme and
+the RLC block of each radio block before the RLC/MAC header that carries them is decoded, and that
+header is decoded south of the block, after all four bursts (:doc:`design_review`, item S1). A
+descriptor armed ahead of a radio block can therefore be wrong. For example, the controller arms
+context 3 for a retransmission of BSN 20 under puncturing scheme 2, and the mobile sends a new
+BSN 23 under scheme 1 in that radio block. The combiner adds BSN 23's values into context 3 at the
+positions of scheme 2. The block record of context 3 then fails its check in the decoder, and the
+values kept for BSN 20 are spoiled, so a later retransmission of BSN 20 gains nothing from them.
+The burst records of the radio block still reach the decoder, which can decode it without
+combining. The remedy changes the architecture and is not built.

@@ -617,3 +617,5 @@ Records of the runs that decided something follow the table.
    r16_port_strips
    r17_routed_strips
    r18_clock_gate_copies
+   r20_handoff_views
+   r21_top_level_power

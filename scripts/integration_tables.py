@@ -7,7 +7,8 @@ from concurrent.futures import ThreadPoolExecutor
 from netlist_simulation import CheckError, build_dir, finish, output_dir, run
 from read_views import read_lef
 
-OUTPUT = "doc/integration_tables.inc"
+OUTPUTS = {"pins": "doc/integration_pins.inc", "clocks": "doc/integration_clocks.inc", "power": "doc/integration_power.inc",
+           "limits": "doc/integration_limits.inc"}
 GROUPS = [
     ("intake inputs", "clk_core", r"s_axis_(tdata\[\d+\]|tvalid|tlast)$"),
     ("intake ready", "clk_core", r"s_axis_tready$"),
@@ -35,6 +36,8 @@ def pin_rows(lef):
         directions = dict(re.findall(r"^\s*PIN\s+(\S+)\n\s*DIRECTION\s+(\w+)", handle.read(), re.M))
     groups = {}
     for name, layer, x1, y1, x2, y2 in pins:
+        if name in ("VDD", "VSS"):
+            continue
         edges = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
         side = min(edges, key=edges.get)
         position = (x1 + x2) / 2 if side in ("north", "south") else (y1 + y2) / 2
@@ -46,7 +49,7 @@ def pin_rows(lef):
     rows = []
     for (base, side, layer), group in sorted(groups.items(), key=lambda item: (item[0][1], min(item[1]["positions"]))):
         bits = len(group["bits"])
-        name = f"``{base}``" if bits == 1 or base in ("VDD", "VSS") else f"``{base}[{bits - 1}:0]``"
+        name = f"``{base}``" if bits == 1 else f"``{base}[{bits - 1}:0]``"
         axis = "x" if side in ("north", "south") else "y"
         low, high = min(group["positions"]), max(group["positions"])
         span = f"{axis} {low:.2f}" if low == high else f"{axis} {low:.2f} to {high:.2f}"
@@ -75,7 +78,11 @@ def port_latencies(report):
             port = end
             index = next(i for i, line in enumerate(lines) if f" {start}/" in line)
             register = start
-        found.setdefault(port, {})[kind] = (float(lines[index].split()[1]), register)
+        # counted from the clock edge that heads the section, which is the
+        # period for a setup capture and half of it for a falling edge
+        edge = next(i for i in range(index, -1, -1) if re.search(r"\bclock \S+ \((rise|fall) edge\)", lines[i]))
+        latency = float(lines[index].split()[1]) - float(lines[edge].split()[1])
+        found.setdefault(port, {})[kind] = (latency, register)
     return found
 
 
@@ -98,12 +105,12 @@ def main():
     with ThreadPoolExecutor(max_workers=2) as pool:
         latencies = dict(zip(["slow", "fast"], pool.map(session, ["slow", "fast"])))
 
+    heading = [f"The tables below are written by ``scripts/integration_tables.py`` from {source}.", ""]
     (width, height), pins = pin_rows(lef)
-    lines = [f"These tables are written by ``scripts/integration_tables.py`` from the hand-off views and the IR",
-             f"check of {source}.", ""]
-    lines += [f"The block is {width:.2f} by {height:.2f} um. Positions are pin centres along the edge, from the",
-              "block's lower left corner.", ""]
+    lines = heading + [f"The block is {width:.2f} by {height:.2f} um. Positions are pin centres along the edge,",
+                       "counted from the block's lower left corner.", ""]
     lines += table(["Port", "Direction", "Edge", "Layer", "Position (um)"], pins, [26, 10, 8, 12, 26])
+    texts = {"pins": lines}
 
     rows = []
     for label, clock, pattern in GROUPS:
@@ -115,9 +122,21 @@ def main():
                 raise CheckError(f"no timed path at the {label} ports at the {corner} corner")
             cells.append(f"{min(values):.3f} to {max(values):.3f}")
         rows.append(cells)
-    lines += ["Clock arrival at the registers and clock gates behind each interface's ports, in ns from the",
-              "block's clock pin, without on-chip variation:", ""]
+    lines = heading + ["Clock arrival at the registers and clock gates behind each interface's ports, in ns from the",
+                       "block's clock pin, without on-chip variation:", ""]
     lines += table(["Ports", "Clock", "Slow", "Fast"], rows, [30, 16, 27, 27])
+
+    # reference registers of the port delays, as the hand-off constraints name them
+    with open(os.path.join(views, "eqp_func.sdc")) as handle:
+        references = re.findall(r"^# (\w+): (\S+), mean arrival from the \w+ port slow ([\d.]+) ns, fast ([\d.]+) ns$",
+                                handle.read(), re.M)
+    if len(references) != 3:
+        raise CheckError("the functional constraints name no reference register for each of the three clocks")
+    rows = [[f"``{clock}``", f"``{pin}``", slow, fast] for clock, pin, slow, fast in references]
+    lines += ["Port delays in the functional constraints count from the clock at these registers, the nearest to",
+              "the mean arrival over all registers of each clock (mean in ns from the block's clock pin):", ""]
+    lines += table(["Clock", "Reference pin", "Mean, slow", "Mean, fast"], rows, [12, 58, 15, 15])
+    texts["clocks"] = lines
 
     taps = os.path.join(checks, "ir_drop", "taps.csv")
     results = os.path.join(checks, "ir_drop", "results.csv")
@@ -138,12 +157,12 @@ def main():
                              and row["x_um"] == tap["x_um"])
                 cells.append(f"{1.25 * float(match['current_ma']):.1f}")
             rows.append(cells)
-    lines += ["Supply taps, TopMetal1 pins of 10 by 20 um, and the current of each at 1.25 times each activity's",
-              "power, in mA:", ""]
+    lines = heading + ["Supply taps, TopMetal1 pins of 10 by 20 um, and the current of each at 1.25 times each",
+                       "activity's power, in mA:", ""]
     lines += table(["Rail", "x (um)", "y (um)", "Workload", "Power virus", "Memory BIST"], rows, [10, 14, 14, 20, 20, 20])
     rows = []
     for name in runs:
-        cells = [name.replace("_", " ")]
+        cells = [{"workload": "Workload", "power_virus": "Power virus", "mbist": "Memory BIST"}[name]]
         for net in ("VDD", "VSS"):
             row = next(row for row in drops if row["run"] == name and row["net"] == net)
             cells.append(f"{float(row['drop_mv']):.1f}")
@@ -153,9 +172,36 @@ def main():
               "cells, against the block's share of 24 mV a rail:", ""]
     lines += table(["Activity", "Power (mW)", "VDD drop (mV)", "VSS rise (mV)"], rows, [25, 25, 25, 25])
 
-    with open(OUTPUT, "w") as handle:
-        handle.write("\n".join(lines).rstrip() + "\n")
-    return f"{len(pins)} pin rows, {len(GROUPS)} interfaces, {len(currents) // 3} taps in {OUTPUT}"
+    texts["power"] = lines
+
+    # the models against the block's own timing, from the views' read-back
+    readback = os.path.join(checks, "views_readback", "readback.txt")
+    if not os.path.isfile(readback):
+        raise CheckError(f"{readback} does not exist: run make views_readback")
+    with open(readback) as handle:
+        compared = re.findall(r"^compare (\w+) (\S+) (setup|hold): block (\S+) model (\S+) difference \S+ ns, "
+                              r"block with variation (\S+)$", handle.read(), re.M)
+    if not compared:
+        raise CheckError(f"{readback} compares no port")
+    rows = []
+    for corner in ("slow", "typ", "fast"):
+        found = [(check, float(block), float(model), float(varied))
+                 for name, port, check, block, model, varied in compared if name == corner]
+        nominal = max(abs(model - block) for _, block, model, _ in found)
+        setup = max(model - varied for check, _, model, varied in found if check == "setup")
+        hold = max(model - varied for check, _, model, varied in found if check == "hold")
+        rows.append([corner, f"{nominal:.3f}", f"{setup:.3f}", f"{hold:.3f}"])
+    lines = heading + ["The Liberty models hold the block's timing without on-chip variation. Over the ports compared in",
+                       "the read-back of the views, the table gives the largest difference of the models' slack from",
+                       "the block's own timing on its netlist and parasitics without variation, and how much better",
+                       "the models' setup and hold slack is than the block's own with the constraints' 5% derating,",
+                       "in ns:", ""]
+    lines += table(["Corner", "Without variation", "Setup, derated", "Hold, derated"], rows, [16, 28, 28, 28])
+    texts["limits"] = lines
+    for name, path in OUTPUTS.items():
+        with open(path, "w") as handle:
+            handle.write("\n".join(texts[name]).rstrip() + "\n")
+    return f"{len(pins)} pin rows, {len(GROUPS)} interfaces, {len(currents) // 3} taps in {' '.join(OUTPUTS.values())}"
 
 
 if __name__ == "__main__":

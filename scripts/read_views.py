@@ -70,22 +70,23 @@ def read_gds(gds, lef):
     if abs(box.width() - width) > 0.01 or abs(box.height() - height) > 0.01 or box.left != 0 or box.bottom != 0:
         problems.append(f"the GDS spans {box}, the LEF outline is {width} by {height} um")
 
+    # pins and labels are the top cell's own shapes, apart from the cells' pins
     def region(layer, datatype):
         index = layout.find_layer(layer, datatype)
-        return kdb.Region() if index is None else kdb.Region(top.begin_shapes_rec(index))
+        return kdb.Region() if index is None else kdb.Region(top.shapes(index))
 
     labels = {}
     for name, number in METALS.items():
         index = layout.find_layer(number, 25)
         if index is None:
             continue
-        for shape in top.begin_shapes_rec(index).each():
-            if shape.shape().is_text():
-                text = shape.shape().text.transformed(shape.trans())
-                labels.setdefault(name, []).append((text.string, text.x * dbu, text.y * dbu))
+        for shape in top.shapes(index).each():
+            if shape.is_text():
+                labels.setdefault(name, []).append((shape.text.string, shape.text.x * dbu, shape.text.y * dbu))
     matched = 0
+    pin_shapes = {layer: region(METALS[layer], 2) for layer in {pin[1] for pin in pins}}
     for name, layer, x1, y1, x2, y2 in pins:
-        shapes = region(METALS[layer], 2)
+        shapes = pin_shapes[layer]
         pin_box = kdb.Box(round(x1 / dbu), round(y1 / dbu), round(x2 / dbu), round(y2 / dbu))
         covered = (kdb.Region(pin_box) - shapes).is_empty()
         labelled = any(label == name and x1 <= x <= x2 and y1 <= y <= y2 for label, x, y in labels.get(layer, []))
@@ -96,27 +97,30 @@ def read_gds(gds, lef):
                             f"{'no pin shape' if not covered else 'no label'} in the GDS")
     supplies = [pin for pin in pins if pin[0] in ("VDD", "VSS")]
     lines.append(f"gds: {matched} of {len(pins)} LEF pin shapes drawn and labelled, {len(supplies)} of them supply taps")
-    if not region(METALS["TopMetal2"], 0).is_empty() or not region(METALS["TopMetal2"], 2).is_empty():
+    if any(layout.find_layer(METALS["TopMetal2"], datatype) is not None
+           and not top.begin_shapes_rec(layout.find_layer(METALS["TopMetal2"], datatype)).at_end() for datatype in (0, 2)):
         problems.append("the GDS draws on TopMetal2")
     else:
         lines.append("gds: nothing on TopMetal2")
     fill_cells = sum(1 for cell in layout.each_cell() if cell.name.startswith("sg13g2_fill_"))
-    fill_shapes = sum(region(number, 22).count() for number in METALS.values())
+    fill_shapes = sum(0 if layout.find_layer(number, 22) is None else
+                      top.begin_shapes_rec(layout.find_layer(number, 22)).at_end() is False for number in METALS.values())
     lines.append(f"gds: {fill_cells} filler cell masters, {fill_shapes} metal fill shapes (datatype 22)")
     for name, number in METALS.items():
-        drawn = region(number, 0)
-        if drawn.is_empty():
+        index = layout.find_layer(number, 0)
+        if index is None or top.bbox_per_layer(index).empty():
             continue
-        outside = drawn - kdb.Region([kdb.Box(round(a / dbu), round(b / dbu), round(c / dbu), round(d / dbu))
-                                     for a, b, c, d in obstructions.get(name, [])])
-        if not outside.is_empty():
-            problems.append(f"{name} shapes outside the LEF obstruction, first at {outside.bbox().to_dtype(dbu)}")
+        drawn = top.dbbox_per_layer(index)
+        if not any(a - 1e-6 <= drawn.left and b - 1e-6 <= drawn.bottom and drawn.right <= c + 1e-6
+                   and drawn.top <= d + 1e-6 for a, b, c, d in obstructions.get(name, [])):
+            problems.append(f"{name} shapes reach {drawn}, outside the LEF obstruction")
     lines.append(f"gds: metal shapes within the LEF obstructions on {', '.join(sorted(obstructions))}")
     return lines, problems
 
 
-# model slack against the block's, port by port
-def compare(model_lines, block_lines):
+# model slack against the block's, port by port; the block with its on-chip
+# variation is listed beside them and not held to the model
+def compare(model_lines, block_lines, derated_lines):
     def figures(lines, kind):
         found = {}
         for line in lines:
@@ -130,6 +134,7 @@ def compare(model_lines, block_lines):
 
     model = figures(model_lines, "model")
     block = figures(block_lines, "block")
+    derated = figures(derated_lines, "derated")
     rows = []
     problems = []
     for key in sorted(block, key=lambda key: (CORNERS.index(key[0]), key[1], key[2])):
@@ -141,7 +146,8 @@ def compare(model_lines, block_lines):
             problems.append(f"{' '.join(key)}: block {ours}, model {theirs}")
             rows.append(f"compare {' '.join(key)}: block {ours} model {theirs}")
             continue
-        rows.append(f"compare {' '.join(key)}: block {ours:.3f} model {theirs:.3f} difference {theirs - ours:+.3f} ns")
+        rows.append(f"compare {' '.join(key)}: block {ours:.3f} model {theirs:.3f} difference {theirs - ours:+.3f} ns, "
+                    f"block with variation {derated.get(key) if derated.get(key) is None else format(derated[key], '.3f')}")
         if abs(theirs - ours) > TOLERANCE_NS:
             problems.append(f"{' '.join(key)} slack {theirs:.3f} ns in the model, {ours:.3f} ns in the block")
     return rows, problems
@@ -177,13 +183,15 @@ def main():
         if warnings:
             problems.append(f"eqp_{mode}.sdc: {len(warnings)} warnings on reading, {warnings[0]}")
         lines += re.findall(r"^sdc .*$", output, re.M)
-        lines += [f"sdc {mode}: {line}" for line in re.findall(r"^Warning: There (?:is|are) \d+ unconstrained.*$",
-                                                                 output, re.M)]
+        checked = output[output.index(f"check {mode}: start"):output.index(f"check {mode}: end")]
+        found = re.findall(r"^Warning.*$", checked, re.M)
+        lines.append(f"check_setup {mode}: {'; '.join(found) if found else 'no unconstrained endpoint'}")
     lines += re.findall(r"^netlist supplies: .*$", outputs["supplies"], re.M)
-    lines += re.findall(r"^(?:lef|liberty): .*$", openroad_output, re.M)
+    lines += re.findall(r"^(?:lef|liberty)\b.*$", openroad_output, re.M)
     model = re.findall(r"^model .*$", openroad_output, re.M)
     block = [line for corner in CORNERS for line in re.findall(r"^block .*$", outputs[corner], re.M)]
-    rows, mismatches = compare(model, block)
+    derated = [line for corner in CORNERS for line in re.findall(r"^derated .*$", outputs[corner], re.M)]
+    rows, mismatches = compare(model, block, derated)
     lines += rows
     problems += mismatches
 

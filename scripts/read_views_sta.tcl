@@ -29,7 +29,7 @@ if {$view eq "supplies"} {
     read_verilog $views_dir/eqp_supplies.v
     link_design eqp
     puts "netlist supplies: [llength [get_cells *]] instances, ports [llength [get_ports *]],\
-        supply ports [lsort [get_full_name [get_ports {VDD VSS}]]]"
+        supply ports [lsort [lmap port [get_ports {VDD VSS}] {get_full_name $port}]]"
     exit
 }
 
@@ -47,13 +47,22 @@ if {$view in {func shift mbist}} {
     puts "sdc $view: read"
     puts "sdc $view: [llength [all_clocks]] clocks, [llength [get_ports *]] ports"
     foreach scene {slow fast} {
-        set setup [find_timing_paths -path_delay max -scenes $scene]
-        set hold [find_timing_paths -path_delay min -scenes $scene]
-        puts [format "sdc %s %s: setup %.3f ns at %s, hold %.3f ns at %s" $view $scene \
-            [get_property $setup slack] [get_full_name [get_property $setup endpoint]] \
-            [get_property $hold slack] [get_full_name [get_property $hold endpoint]]]
+        set figures {}
+        foreach {check delay} {setup max hold min} {
+            set worst ""
+            foreach path [find_timing_paths -path_delay $delay -scenes $scene] {
+                if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+                    set worst $path
+                }
+            }
+            lappend figures [format "%s %.3f ns at %s" $check [get_property $worst slack] \
+                [get_full_name [get_property $worst endpoint]]]
+        }
+        puts "sdc $view $scene: [join $figures {, }]"
     }
+    puts "check $view: start"
     check_setup -unconstrained_endpoints
+    puts "check $view: end"
     exit
 }
 

@@ -70,7 +70,7 @@ register skew 0.851 ns) and flat timing (every mode) fail.
 | detailed routing, final stage, GDS | routed with 0 router violations in 8 passes (run R16); 468 nets over the antenna rule, no antenna repair |
 | ECO | run R16: 153 repair buffers, 142 hold buffers, 419 cells resized, 1,932 nets rerouted, 8 router violations left after 11 passes; run R16b, the same with up to 64 passes: 0 after 27 |
 | sign-off of the routed database | run R16's ECO database through `make signoff`: SIGNOFF FAIL, 22 pass; clocks fails only on its stale pending row; routing, lvs, drc, antenna, slack and electrical open (see Status); the figures of `runs/signoff.csv` are run R16's |
-| hand-off views | not run on the full design |
+| hand-off views | built from run R16b's ECO database and read back by OpenROAD, OpenSTA and KLayout; the Liberty models match the block's timing without on-chip variation to within 7 ps (runs, record Hand-off views of run R16b) |
 
 Open items are listed with their figures in `signoff/pending`.
 
@@ -115,6 +115,7 @@ Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with NumPy, the IHP SG1
 | `make check_faults` | each of the project's own checks run on its bad input, where it must fail |
 | `make synth`, `floorplan`, `pdn`, `place`, `groute` | the flow through placement and one global route |
 | `make cts`, `route_global`, `route`, `final`, `gds`, `eco`, `views` | clock tree, global and detailed routing, GDS, ECO and hand-off views from the ECO's database |
+| `make views_readback` | each hand-off view read once by the tool that consumes it, the timing models compared with the block's own timing |
 | `make checks` | the project's own checks (four-state reset, read-latency proof, scan shift, skew, flat timing of the one level, power ratio, IR drop) |
 | `make signoff` | the whole flow to the ECO's GDS, then `signoff run signoff/eqp.toml` and `make checks` |
 
