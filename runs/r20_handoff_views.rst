@@ -20,8 +20,8 @@ were written.
   ``set_load`` to every index of its load tables. The models are now written with ``set_load``
   turned into a no-op, as ``set_driving_cell`` already was.
 - ``write_timing_model`` takes no derating. The models equal the block's timing without on-chip
-  variation to within 7 ps, and are up to 0.205 ns better than the block's own timing with the
-  constraints' 5% derating at the slow corner (``s_axis_tvalid`` setup 9.307 ns against 9.102 ns).
+  variation to within 7 ps, and are up to 0.222 ns better than the block's own timing with the
+  constraints' 5% derating at the slow corner (``m_axis_tready`` setup 8.830 ns in the model against 8.608 ns).
   This is stated in the integration notes, section Known limitations, with the figure of each
   corner.
 - ``write_abstract_lef -bloat_occupied_layers`` ended its obstructions at x = 4,208.305 um, the
