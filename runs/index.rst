@@ -618,4 +618,6 @@ Records of the runs that decided something follow the table.
    r17_routed_strips
    r18_clock_gate_copies
    r19_wire_calibration
+   r20_handoff_views
    r21_topmetal1_spacing
+   r22_top_level_power
