@@ -47,10 +47,20 @@ global_route -end_incremental -allow_congestion
 
 # The repairs' incremental routes leave overflow (54 on run R16). The whole
 # design is routed again with up to 100 rounds against congestion, which
-# took run R16's repaired layout to none in seven minutes.
-utl::teeStringBegin
-global_route -verbose -allow_congestion -congestion_iterations 100 \
+# took run R16's repaired layout to none in seven minutes. Without priority
+# for the critical nets, that route detoured them: on run R19 one bank's
+# data input went to -3.17 ns and the worst slack of the rest from -1.09 to
+# -1.97 ns. The worst 30% of nets by slack keep priority, and slew,
+# capacitance and setup are repaired once more on the new route.
+global_route -verbose -allow_congestion -congestion_iterations 100 -critical_nets_percentage 30 \
     -congestion_report_file $build_dir/reports/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 2
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
 set overflow [routed_overflow [utl::teeStringEnd]]
 
 # antennas
