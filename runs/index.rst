@@ -595,6 +595,42 @@ Records of the runs that decided something follow the table.
      - 54
      - 0 router violations; sign-off 3 TopMetal1 rule violations, no short, 462 antenna nets
      - 1,914,078
+   * - Run R17, run R16's final database through the ECO loop, first functional session
+     - e556764 (8 threads)
+     - ECO, one functional and part of one test session; sign-off of the functional session's database
+     - -0.732
+     - -7.07
+     - -0.042
+     - 54
+     - 1 router violation, 68 antenna nets
+     - 1,914,078
+   * - Run R18, antenna repair at global route, from run R16's clock tree
+     - 3d401f2 (7 threads)
+     - final (extracted)
+     - -1.188
+     - -126.5
+     - -0.262
+     - 54
+     - 0 router violations, 21 antenna nets
+     - 1,907,920 (global route)
+   * - Run R19, calibrated estimates, full reroute at global route
+     - 430ec59 (8 threads)
+     - global route (stopped in the detailed route)
+     - -3.173
+     - -76.0
+     - -0.535
+     - 0
+     - 2 antenna nets at global route
+     - 1,927,472
+   * - Run R19b, critical nets kept in the reroute, from run R19's clock tree
+     - 903e597 (8 threads)
+     - global route; detailed route running
+     - -1.120
+     - -56.2
+     - -0.145
+     - 0
+     - 1 antenna net at global route
+     - 1,936,199
 
 .. toctree::
    :maxdepth: 1
@@ -621,3 +657,5 @@ Records of the runs that decided something follow the table.
    r20_handoff_views
    r21_topmetal1_spacing
    r22_top_level_power
+   r23_eco_loop
+   r24_calibrated_flow
