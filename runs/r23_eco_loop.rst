@@ -72,8 +72,48 @@ Sign-off of the first functional session's database
 ----------------------------------------------------
 
 The first functional session's files were copied to ``eco.*`` and streamed to GDS, and ``signoff
-run`` and the project's checks ran on them. Their figures are in the runs table and in
-``signoff/pending``.
+run signoff/eqp.toml -j 6`` and the project's checks ran on them by hand, since the loop had not
+written its stage stamp. The TopMetal1 track setting and the strap fix came later and are not in
+this layout.
+
+.. list-table:: Sign-off of run R16's ECO and of run R17's first ECO session
+   :header-rows: 1
+
+   * - Check
+     - Run R16
+     - Run R17
+   * - slack, setup (func and mbist, slow)
+     - -1.050 ns, 15 endpoints
+     - -0.732 ns, 19 endpoints, -3.55 ns in all
+   * - slack, hold func
+     - -0.099 ns slow, -0.056 ns fast
+     - met at slow, -0.055 ns fast (4 endpoints)
+   * - slack, hold shift and mbist
+     - -0.432 ns slow
+     - -0.477 ns slow, -0.247 ns fast (not yet repaired)
+   * - electrical, slow corner
+     - 28 slew and 5 capacitance pins
+     - 18 slew and 2 capacitance pins
+   * - antenna
+     - 462 nets
+     - 68 nets
+   * - routing and lvs
+     - 3 shorts, 1 TopMetal1 spacing
+     - 1 Metal5 short, no spacing miss
+   * - drc
+     - TM1.a and TM1.b
+     - TM1.a at the strap's end
+   * - project checks
+     - power ratio 1.35, IR drop 12.9 mV; clock skew and flat timing fail
+     - power ratio 1.35, IR drop 12.9 mV; clock skew (4 of 12 macros, skew 0.790 ns) and flat timing fail
+
+Bench, gate simulation, equivalence, mutants, coverage, crossings, clocks, constraints, power, IR
+drop, grid and macros pass, as on run R16. The worst slew pin is still combining bank 6's BIST
+enable (5.54 ns), on the net of the bank's ``run_q`` register, which drives 664 fF. The register
+sits 220 um north of the macro's pin on the south edge, and the net was under its limits in the
+final database, so the session's own route made it long; the route itself was not inspected.
+Repairing it is the next round's work, which run R17 did not reach. The one short is the router violation
+that the session's route left after 64 passes.
 
 What is not settled
 -------------------

@@ -46,7 +46,12 @@ misses):
 Run R17 took run R16's final database through the first functional session of the ECO loop:
 setup -1.365 to -0.732 ns, hold -0.262 to +0.037 ns slow, antenna nets 462 to 68. `signoff run`
 and the project's checks then ran on that database by hand (record ECO as a loop on its own
-extraction); `signoff/pending` carries its figures. Run R19b, the first run with all the changes,
+extraction); `signoff/pending` carries its figures. That sign-off ended with 26 checks passing and antenna,
+electrical, slack, lvs, routing and drc open (68 antenna nets; the bank 6 BIST enable at 5.54 ns
+behind a net that the session's route lengthened; setup -0.732 ns; test-mode hold -0.477 ns, which
+the unfinished test session repairs; one Metal5 short; TM1.a at a strap's end), and among the
+project's checks clock skew and flat timing fail while the four-state reset, the proof, scan
+shift, power ratio (1.35) and IR drop (12.9 mV) pass. Run R19b, the first run with all the changes,
 reached global route at setup -1.120 ns (calibrated, so close to what extraction will show), hold
 -0.087 ns and overflow 0; its detailed route, ECO and sign-off had not finished when these figures
 were written.
@@ -95,11 +100,11 @@ figures come from the runs named in runs/ (table of runs).
 | macro clock lead | 0.5 to 0.7 ns | 0.536 to 0.725 ns after the clock tree, 11 of 12 (run R19, calibrated); 0.507 to 0.793 ns, 4 of 12, on the extracted database of run R17's first ECO session, where register skew is 0.790 ns slow | runs, skew script |
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% | sign-off |
 | coverage | 90% lines and branches | 99.5%, 99.4% | sign-off |
-| power virus over workload | at least 1.3 | 1.35 (85.78 mW over 63.73 mW) on run R16's ECO database with extracted parasitics | power-ratio script |
+| power virus over workload | at least 1.3 | 1.35 (85.59 mW over 63.57 mW) on the extracted database of run R17's first ECO session; an estimate, since the SRAMs have only a typical power model | power-ratio script |
 | global route overflow | none | 0 (run R19b, 903e597); 54 after repair in run R16 | runs |
 | detailed route | no violations | 0 after 9 passes with diodes from the global route, 0 again after its antenna round (run R18, 3d401f2); after run R17's first ECO session 1 left, a Metal5 short, which sign-off finds too | runs, sign-off |
-| static IR drop at 1.25 times, each activity | 24 mV | 12.9 mV worst on run R16's ECO database, from the ten taps | IR script |
-| memory BIST on all 12 macros | pass | pass on the RTL (bench) and on run R16's ECO netlist (gate simulation in sign-off) | bench, sign-off |
+| static IR drop at 1.25 times, each activity | 24 mV from the taps | 12.9 mV worst (memory BIST) on run R17's first ECO session, from the ten taps; the chip's TopMetal2 drop adds to it (record Power and IR drop for the top level) | IR script |
+| memory BIST on all 12 macros | pass | pass on the RTL (bench) and on run R17's ECO netlist (gate simulation in sign-off) | bench, sign-off |
 
 ## Building
 
