@@ -624,12 +624,12 @@ Records of the runs that decided something follow the table.
      - 1,927,472
    * - Run R19b, critical nets kept in the reroute, from run R19's clock tree
      - 903e597 (8 threads)
-     - global route; detailed route running
-     - -1.120
-     - -56.2
-     - -0.145
+     - final (extracted); ECO running
+     - -0.751
+     - -67.5
+     - -0.149
      - 0
-     - 1 antenna net at global route
+     - 0 router violations, 25 antenna nets
      - 1,936,199
 
 .. toctree::

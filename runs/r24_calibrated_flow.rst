@@ -50,8 +50,8 @@ unrepaired route, in run R17's ECO, needed all 64 passes and left 68.
      - 21
    * - R19b
      - 1
-     - running
-     -
+     - 147
+     - 25
 
 Overflow
 --------
@@ -133,9 +133,33 @@ strap ends under the north end of a TopMetal1 strap overhung that end by 0.03 um
 strap is now drawn over the vias that it holds (commit 52e1e05); on the floorplan of run R16 all 64
 straps of the core grid grew by 0.03 um at each end. No sign-off has yet run on a layout with it.
 
-Not yet seen
-------------
+Routed and extracted
+--------------------
 
-Run R19b's detailed route, final stage, ECO and sign-off were running when this record was written.
-Whether the calibrated global route lands within 0.1 ns of its extraction, as the fit on run R16
-predicts, is therefore not yet known.
+Run R19b's detailed router reached 0 violations in 15 passes (75,097 in the first), and its antenna
+round (147 nets, 360 diodes) routed to 0 again and left 25 nets. The extracted final database:
+
+.. list-table:: Final databases on extracted wires, slow corner unless named
+   :header-rows: 1
+
+   * - Figure
+     - Run R16
+     - Run R19b
+   * - setup, TNS
+     - -1.365 ns, -106.7 ns
+     - -0.751 ns, -67.5 ns
+   * - hold slow, fast
+     - -0.262 ns, -0.090 ns
+     - -0.086 ns, -0.149 ns
+   * - router violations, antenna nets
+     - 0, 468
+     - 0, 25
+   * - cells, utilization
+     - 106,576, 65.2%
+     - 107,505, 66.1%
+
+The extraction read 0.37 ns better than the calibrated global route (-1.120 ns), where run R16's
+read 1.04 ns worse than its uncalibrated one. The fit on run R16 had predicted the global route
+within 0.03 ns; on run R19b's layout, with more repair buffers and the critical nets routed first,
+the estimate is on the pessimistic side. Run R19b's ECO loop and sign-off were running when this
+record was written.

@@ -46,15 +46,18 @@ misses):
 Run R17 took run R16's final database through the first functional session of the ECO loop:
 setup -1.365 to -0.732 ns, hold -0.262 to +0.037 ns slow, antenna nets 462 to 68. `signoff run`
 and the project's checks then ran on that database by hand (record ECO as a loop on its own
-extraction); `signoff/pending` carries its figures. That sign-off ended with 26 checks passing and antenna,
-electrical, slack, lvs, routing and drc open (68 antenna nets; the bank 6 BIST enable at 5.54 ns
+extraction); `signoff/pending` carries its figures. That sign-off ended SIGNOFF FAIL with 23 checks passing, record failing
+only because `runs/signoff.csv` holds run R16's figures, and antenna, electrical, slack, lvs,
+routing and drc open (68 antenna nets; the bank 6 BIST enable at 5.54 ns
 behind a net that the session's route lengthened; setup -0.732 ns; test-mode hold -0.477 ns, which
 the unfinished test session repairs; one Metal5 short; TM1.a at a strap's end), and among the
 project's checks clock skew and flat timing fail while the four-state reset, the proof, scan
 shift, power ratio (1.35) and IR drop (12.9 mV) pass. Run R19b, the first run with all the changes,
-reached global route at setup -1.120 ns (calibrated, so close to what extraction will show), hold
--0.087 ns and overflow 0; its detailed route, ECO and sign-off had not finished when these figures
-were written.
+reached global route at setup -1.120 ns on the calibrated estimate, hold -0.087 ns and overflow 0,
+and its final database, extracted, at setup -0.751 ns (TNS -67.5 ns), hold -0.086 ns slow and
+-0.149 ns fast, 0 router violations after 15 passes and 25 antenna nets, where run R16's final
+database missed setup by 1.365 ns with 468 antenna nets. Its ECO loop and sign-off had not finished
+when these figures were written.
 
 The remaining setup misses sit on a few paths that margin does not reach: the scheduler's
 free-slot register, the combiner's entry data and request registers behind `xbar_req_valid`, and
@@ -70,7 +73,7 @@ engine 1's link counter.
 | floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement -0.519 ns on calibrated estimates (run R19) |
 | clock tree | setup -0.966 ns, hold +0.121 ns slow and +0.032 ns fast, 11 of 12 macros in their lead window (run R19, calibrated) |
 | global routing | overflow 0 after repair, setup -1.120 ns, 1 antenna net (run R19b) |
-| detailed routing, final stage, GDS | run R18: 0 router violations in 9 passes, 21 antenna nets after one round; run R19b running |
+| detailed routing, final stage, GDS | run R19b: 0 router violations in 15 passes, 25 antenna nets after one round, final setup -0.751 ns and hold -0.149 ns fast on extracted wires (run R18: 0 in 9 passes, 21 antenna nets) |
 | ECO | loop of functional and test sessions; run R17's first functional session reached 1 router violation (a Metal5 short at engine 0's path memory) and 68 antenna nets |
 | sign-off of the routed database | run R17's first ECO session, by hand: see `signoff/pending` |
 | hand-off views | built from run R16b's ECO database and read back by OpenROAD, OpenSTA and KLayout; the Liberty models match the block's timing without on-chip variation to within 7 ps (record Hand-off views of run R16b) |
@@ -87,7 +90,7 @@ figures come from the runs named in runs/ (table of runs).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 117 MHz (8.547 ns) | slow-corner setup in sign-off -1.050 ns after run R16's ECO (dc6584b) and -0.732 ns after run R17's first ECO session (e556764, 19 endpoints, -3.55 ns in all); on calibrated estimates -0.519 ns after placement, -0.966 ns after the clock tree (run R19, 430ec59) and -1.120 ns at global route (run R19b, 903e597) | runs, sign-off |
+| clock | 117 MHz (8.547 ns) | slow-corner setup in sign-off -1.050 ns after run R16's ECO (dc6584b) and -0.732 ns after run R17's first ECO session (e556764, 19 endpoints, -3.55 ns in all); on calibrated estimates -0.519 ns after placement, -0.966 ns after the clock tree (run R19, 430ec59) -1.120 ns at global route and -0.751 ns on the extracted final database (run R19b, 903e597) | runs, sign-off |
 | hold | met at slow and fast | in sign-off after run R17's first ECO session: func met at slow, -0.055 ns fast (4 endpoints); shift and mbist -0.477 ns slow and -0.247 ns fast (scan inputs into the register port, 58 to 105 endpoints), which the ECO's test session repairs (130 endpoints, 112 buffers in run R17, not finished) | sign-off |
 | cycles per 8PSK burst | at most 5,400 | 4,327 | bench, workload |
 | bursts of the measured frame finished in time | at least 256 | 256 | bench, workload |
