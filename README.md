@@ -10,7 +10,7 @@ about 72,000 standard cells (108,000 after the clock tree and repairs), implemen
 
 ![routed layout](runs/route.png)
 
-The picture is the routed layout of run R16 at its final stage (commit dc6584b): engine 0, the hub
+The picture is the routed layout of run R19b at its final stage (commit 903e597): engine 0, the hub
 with its pin channels, and engines 1 and 2 from west to east, with the queue banks along the north
 edge and the combining banks along the south edge. The specification is in
 [doc/](doc/index.rst): the block and its plan, the interface, the engine and combining chapters,
