@@ -624,7 +624,7 @@ Records of the runs that decided something follow the table.
      - 1,927,472
    * - Run R19b, critical nets kept in the reroute, from run R19's clock tree
      - 903e597 (8 threads)
-     - final (extracted); ECO running
+     - final (extracted); ECO loop running (its first session: -1.555 ns by the flow's constraints with scan_en free, hold +0.047 ns)
      - -0.751
      - -67.5
      - -0.149

@@ -161,5 +161,11 @@ round (147 nets, 360 diodes) routed to 0 again and left 25 nets. The extracted f
 The extraction read 0.37 ns better than the calibrated global route (-1.120 ns), where run R16's
 read 1.04 ns worse than its uncalibrated one. The fit on run R16 had predicted the global route
 within 0.03 ns; on run R19b's layout, with more repair buffers and the critical nets routed first,
-the estimate is on the pessimistic side. Run R19b's ECO loop and sign-off were running when this
-record was written.
+the estimate is on the pessimistic side.
+
+The first functional session of run R19b's ECO loop rerouted 797 nets, reached 0 router
+violations, left 5 antenna nets and brought hold to +0.067 ns slow and +0.047 ns fast. By the
+flow's own constraints, which leave ``scan_en`` free, setup went from -0.751 ns to -1.555 ns (TNS
+-96.9 ns); the worst endpoints that its report lists are clock gates' scan enable inputs, which
+sign-off's functional mode holds at 0. Which part of the loss sign-off would see was not separated.
+The loop's later sessions and the sign-off were running when this record was written.
