@@ -63,11 +63,15 @@ proc read_constraints {sdc} {
     }
 }
 
-# The flow times the functional mode with scan_en left free, so that placement
-# and repair also see the shift paths and give them hold margin.
+# The flow times the functional mode as sign-off does, with scan_en held at 0.
+# The scan inputs' hold checks stay timed under that constant (the scan data
+# pins keep their checks), so shift paths still get hold repair. With scan_en
+# left free, its fanout to every scan enable and clock gate was timed too,
+# paths that no mode signs off: on run R19b's final database they were 126 of
+# 134 failing setup endpoints (-0.751 ns against -0.460 ns with scan_en at 0)
+# and took the repairs' passes from the real ones.
 proc read_flow_constraints {} {
     read_constraints constraints/func.sdc
-    unset_case_analysis [get_ports scan_en]
 }
 
 # Once the first repair has buffered the long wires under the kit's slew

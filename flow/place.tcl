@@ -55,6 +55,39 @@ foreach inst [$block getInsts] {
     }
 }
 
+# constants at their macro pins
+# A tie cell that holds a macro input moves under its pin too, and stays
+# there once legal (FIRM, set after the last legalization below). Left free,
+# the legalizations of the clock tree and global route pushed bank 6's ties
+# 150 to 270 um along the crowded pin edge, and their wires gave the mask
+# pins slews of 2.1 to 2.3 ns against the macro's 0.595 ns (run R19b).
+set macro_ties {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        set tie ""
+        foreach other [[$pin getNet] getITerms] {
+            if {[$other isOutputSignal] && [regexp {^sg13g2_tie(hi|lo)$} [[[$other getInst] getMaster] getName]]} {
+                set tie [$other getInst]
+            }
+        }
+        if {$tie eq ""} continue
+        set pin_box [$pin getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set height [[$tie getMaster] getHeight]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set tie_y [expr {[$box yMin] - $halo_dbu - 2 * $height}]
+        } else {
+            set tie_y [expr {[$box yMax] + $halo_dbu + $height}]
+        }
+        $tie setLocation [expr {$x - [[$tie getMaster] getWidth] / 2}] $tie_y
+        lappend macro_ties $tie
+    }
+}
+
 # scan chains
 # Every scan flip-flop is put on one of eight chains in order of location.
 # The flip-flops are cut into eight slabs of equal count from south to north,
@@ -158,6 +191,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend chain_lengths [llength $order]
 }
 
+# port buffers
+# Every port that switches meets a buffer of its own before any logic, as
+# sign-off's electrical check asks (22 ports met logic directly on run R19b).
+# Clock ports and the ports under case analysis (test_mode, scan_en) are left
+# out by the command.
+buffer_ports -inputs -outputs
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
@@ -186,6 +226,9 @@ repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach tie $macro_ties {
+    $tie setPlacementStatus FIRM
+}
 
 # repair buffers join the supply nets
 global_connect
