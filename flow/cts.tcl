@@ -506,6 +506,62 @@ foreach round {1 2} {
 estimate_parasitics -placement
 puts "balanced: registers [spread [lsort -real [dict values [register_latencies]]]] ns"
 
+# test clock of the register port
+# In the test modes the DFT mux passes clk_core to the register port, whose
+# registers are then timed against the core registers' mean arrival. Its
+# clk_core input hung on a leaf behind 1.1 ns of delay cells that balanced
+# that leaf's own registers, and in mbist the port's registers arrived 0.608 ns
+# after the mean (run R19b, 74 of 275 port registers outside sign-off's
+# 0.5 ns); the scan inputs into the port then needed 1.4 ns of hold padding,
+# which broke their functional setup. The input moves to its tap's net and
+# gets a delay chain of its own, sized with test_mode set so that the port's
+# registers meet the other registers' mean at the slow corner.
+set mux [$block findInst u_reg_clock_mux.u_mux]
+set mux_input [$mux findITerm A1]
+set port_registers {}
+foreach net [clock_nets_below [[$mux findITerm X] getNet]] {
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && ![passes_clock [$pin getInst]]} {
+            lappend port_registers [[$pin getInst] getName]
+        }
+    }
+}
+lassign [$mux_input getAvgXY] found mux_x mux_y
+foreach tap $taps {
+    lassign $tap lx ux tap_net
+    if {$mux_x < $ux} break
+}
+$mux_input disconnect
+$mux_input connect $tap_net
+proc test_clock_means {port_registers} {
+    set_case_analysis 1 [get_ports test_mode]
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk_core] name pins means
+    set_case_analysis 0 [get_ports test_mode]
+    set port {}
+    set others {}
+    foreach {pin corners} $pins {
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {$name in $port_registers} {
+            lappend port [expr {1e9 * [dict get $corners slow]}]
+        } else {
+            lappend others [expr {1e9 * [dict get $corners slow]}]
+        }
+    }
+    list [expr {[tcl::mathop::+ {*}$port] / [llength $port]}] [expr {[tcl::mathop::+ {*}$others] / [llength $others]}] [llength $port]
+}
+lassign [test_clock_means $port_registers] port_mean core_mean port_count
+set deficit [expr {$core_mean - $port_mean}]
+if {$deficit >= [lindex $balance_cells end]} {
+    $mux_input disconnect
+    $mux_input connect [delay_chain $tap_net $deficit $mux_x $mux_y]
+}
+detailed_placement
+lassign [test_clock_means $port_registers] port_after core_after
+puts [format "register port test clock: %d registers at %.3f ns on the tap against %.3f ns, %.3f ns after its delay chain against %.3f ns" \
+    $port_count $port_mean $core_mean $port_after $core_after]
+estimate_parasitics -placement
+
 # early macro clocks
 # Each macro's clock pins get a branch of their own: four delay stages and a
 # buffer beside the pins, fed from its clock's tree near them, so that they
@@ -658,7 +714,9 @@ set target [expr {[mean_clock_arrival clk_core slow] - $early_target}]
 # A branch that is still behind the target on its earliest source loses
 # stages from its end, one at a time, until it is ahead. Four stages of
 # sg13g2_buf_2 take about 0.4 ns, and on a shorter register tree five macros
-# led by only 0.45 to 0.48 ns with all of them.
+# led by only 0.45 to 0.48 ns with all of them. One stage always stays, for
+# the sizing below to trim: engine 1's path memory lost its last one and
+# went from behind the target to 0.726 ns ahead (run R19's placement).
 proc remove_stage {inst} {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
@@ -677,7 +735,7 @@ set trimmed {}
 foreach branch $branches {
     set pin [lindex $branch 0]
     set stages [lrange $branch 1 4]
-    while {[llength $stages] > 0 && [pin_latency $pin slow] > $target} {
+    while {[llength $stages] > 1 && [pin_latency $pin slow] > $target} {
         remove_stage [lindex $stages end]
         set stages [lrange $stages 0 end-1]
         estimate_parasitics -placement
