@@ -68,9 +68,6 @@ module scheduler #(
   logic [SLOTS-1:0]       queued_next;
   logic [SLOTS-1:0]       ir_pending_next;
   logic [SLOTS-1:0]       out_pending_next;
-  logic [SLOTS-1:0]       free_slots;
-  logic [SLOTS-1:0]       free_below;
-  logic [SLOTS-1:0]       free_lowest;
   logic                   free_found;
   logic [5:0]             free_first;
   logic [5:0]             free_total;
@@ -173,24 +170,14 @@ module scheduler #(
   end
 
   // free list: lowest free slot, and the counts for the status register
-  // a priority loop maps to a ripple chain through all 36 slots, so the
-  // lowest free slot is found by a prefix or in doubling spans instead
-  assign free_slots = ~in_use_next;
-
   always_comb begin
-    free_below = free_slots;
-    for (int span = 1; span < SLOTS; span = span * 2) begin
-      free_below = free_below | (free_below << span);
-    end
-  end
-
-  assign free_lowest = free_slots & ~(free_below << 1);
-  assign free_found  = free_below[SLOTS-1];
-
-  always_comb begin
+    free_found = 1'b0;
     free_first = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      free_first = free_first | ({6{free_lowest[s]}} & 6'(s));
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (!in_use_next[s]) begin
+        free_found = 1'b1;
+        free_first = 6'(s);
+      end
     end
   end
 
