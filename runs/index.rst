@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow from a clean build at the commit named, with the thread count
 pinned. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, in
 the functional mode, with ideal clocks before the clock tree. TNS is the endpoints' total, and hold
-is the worse of the two corners. Slack at global route is read on the router's estimated wires.
+is the worse of the two corners. Slack at global route is read on the router's estimated wires. From run R20 on, the flow times the
+functional mode with ``scan_en`` held at 0, as sign-off does; earlier rows left it free.
 Records of the runs that decided something follow the table.
 
 .. list-table::
@@ -631,6 +632,33 @@ Records of the runs that decided something follow the table.
      - 0
      - 0 router violations, 25 antenna nets
      - 1,936,199
+   * - Run R19b's first ECO round (functional and test sessions), sign-off's slack, electrical, clocks and layout checks by hand
+     - 903e597 (8 threads)
+     - ECO round 1; sign-off in part
+     - -0.454
+     - -3.06
+     - 0.050
+     - -
+     - 0 router violations, 1 antenna net, DRC and LVS clean
+     - 1,941,992
+   * - Run R20, functional timing as signed off, port buffers, macro ties held, register port's test clock
+     - 03a36f6 to placement, 20950fb from the clock tree (8 threads)
+     - placement
+     - -0.523
+     - -0.523
+     - -0.476
+     - -
+     - -
+     - 1,711,224
+   * - Run R21, run R20's flow with the free-slot search changed in the RTL
+     - 7b6b4ba (8 threads)
+     - placement (stopped)
+     - -4.530
+     - -790.9
+     - -0.463
+     - -
+     - -
+     - 1,733,031
 
 .. toctree::
    :maxdepth: 1
@@ -659,3 +687,4 @@ Records of the runs that decided something follow the table.
    r22_top_level_power
    r23_eco_loop
    r24_calibrated_flow
+   r25_timing_as_signed_off
