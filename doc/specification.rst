@@ -330,7 +330,9 @@ change while both clocks run can cut a ``clk_reg`` pulse short at the mux.
 the band, east and west. Leaf clusters have at most 8 sinks, the fanout limit of the kit's Liberty.
 Macro clock pins are taken from the trunk ahead of the registers, 0.5 to 0.7 ns early. This gives
 the 512x64 read path more time and meets the macros' input hold (up to 0.98 ns on ``A_DIN`` at the
-slow corner) with little padding. ``clk_reg`` and ``tck`` have small trees in the control group.
+slow corner) with little padding. Each macro's branch of delay stages is sized with the tree on
+placement estimates and trimmed again on the routed extraction by every functional ECO session.
+``clk_reg`` and ``tck`` have small trees in the control group.
 
 Unit-level clock gates are ``clock_gate`` instances on ``sg13g2_slgcp_1``, one for each engine, the
 combiner, ``soft_out``, the intake, ``mbist`` and each bank port. Register-level gates are inferred

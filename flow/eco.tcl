@@ -68,6 +68,11 @@ foreach net [$block getNets] {
 # and resized ones.
 remove_fillers
 global_route -start_incremental
+set trim_changes 0
+if {$mode eq "func"} {
+    source flow/macro_clocks.tcl
+    set trim_changes [trim_macro_clocks $input]
+}
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -171,6 +176,6 @@ report_check_types -max_slew -max_capacitance -violators
 write_stage_report $stage [list "mode $mode" \
     [format "start slow setup %.3f ns, hold %.3f ns slow, %.3f ns fast, %d slew and %d capacitance violations" \
         [expr {1e9 * [lindex $start 0]}] [expr {1e9 * [lindex $start 1]}] [expr {1e9 * [lindex $start 2]}] [lindex $start 3] [lindex $start 4]] \
-    "nets rerouted $touched" "hold delay cells $index" \
+    "macro clock changes $trim_changes" "nets rerouted $touched" "hold delay cells $index" \
     "router violations $violations" "antenna violations $antennas" \
     "slew violations [sta::max_slew_violation_count]" "capacitance violations [sta::max_capacitance_violation_count]"]
