@@ -659,3 +659,4 @@ Records of the runs that decided something follow the table.
    r22_top_level_power
    r23_eco_loop
    r24_calibrated_flow
+   r25_macro_clock_trim
