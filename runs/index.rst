@@ -687,8 +687,5 @@ Records of the runs that decided something follow the table.
    r22_top_level_power
    r23_eco_loop
    r24_calibrated_flow
-<<<<<<< HEAD
    r25_timing_as_signed_off
-=======
    r26_macro_clock_trim
->>>>>>> 282290640908d431008ae1e5b667828c1de5d072
