@@ -1,8 +1,8 @@
 #!/bin/bash
-# ECO loop on the final database: each round is a functional session and a
-# test session of flow/eco.tcl, each on the previous session's routed and
-# extracted database. The loop stops after a round that touched no net, or
-# one that gained nothing on the functional slack.
+# ECO loop on the final database: each round is one session of flow/eco.tcl
+# on the previous round's routed and extracted database. The loop stops
+# after a round that touched no net, or one that gained nothing on the
+# functional slack.
 set -eo pipefail
 build=${BUILD_DIR:-build/eqp}
 rounds=${ECO_ROUNDS:-3}
@@ -15,16 +15,14 @@ figure() {
 input=$build/final
 previous=""
 for round in $(seq 1 "$rounds"); do
-    for mode in func test; do
-        output=$build/eco_${round}_$mode
-        echo "eco round $round, $mode"
-        ECO_INPUT=$input ECO_OUTPUT=$output ECO_MODE=$mode $openroad flow/eco.tcl
-        input=$output
-    done
-    report=$build/reports/eco_${round}_func.txt
-    grep "" "$report" "$build/reports/eco_${round}_test.txt"
+    output=$build/eco_$round
+    echo "eco round $round"
+    ECO_INPUT=$input ECO_OUTPUT=$output $openroad flow/eco.tcl
+    input=$output
+    report=$build/reports/eco_$round.txt
+    grep "" "$report"
 
-    if grep -qx "nets rerouted 0" "$report" && grep -qx "nets rerouted 0" "$build/reports/eco_${round}_test.txt"; then
+    if grep -qx "nets rerouted 0" "$report"; then
         echo "eco: round $round touched no net"
         break
     fi

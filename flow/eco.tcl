@@ -1,50 +1,90 @@
+# One session of the ECO loop. It starts from a routed database and that
+# database's own extraction, repairs slew, capacitance, setup and hold in the
+# functional and test modes at once, routes the nets that the repair touched,
+# and extracts the result, which the next session starts from.
+
+# modes
+# The corners that common.tcl defines become the functional mode's scenes, so
+# the mode is made first. The test mode gets scenes of its own. Commands that
+# build constraints go to the mode of the command scene, which set_cmd_scene
+# chooses; read_sdc -mode alone does not switch it.
+set_mode func
 source flow/common.tcl
 source flow/routing.tcl
 source flow/report.tcl
+set_mode test
+define_scene test_slow -mode test -liberty $slow_libs
+define_scene test_fast -mode test -liberty $fast_libs
 
-# One session of the ECO loop. It starts from a routed database and that
-# database's own extraction, repairs in one set of constraints, routes the
-# nets that the repair touched, and extracts the result, which the next
-# session starts from. The functional session repairs slew, capacitance,
-# setup and hold. The test session repairs hold only, in the test modes'
-# constraints, which one session cannot hold beside the functional ones.
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/final"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build_dir/eco"}]
-set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set stage [file tail $output]
-
-# The test modes' hold paths, from the scan inputs and through the register
-# port's clock multiplexer, exist only with test_mode set. Shift and memory
-# BIST differ only in scan_en, which is left free so that one session
-# covers both.
-proc read_test_constraints {} {
-    read_constraints constraints/mbist.sdc
-    unset_case_analysis [get_ports scan_en]
-}
 
 read_design $input.odb
 set ::clock_tree_built 1
-if {$mode eq "func"} {
-    read_flow_constraints
-} else {
-    read_test_constraints
-}
-set_flow_slew_limit
-set_routing_resources
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
+# test scenes' wire estimates
+foreach corner {slow fast} {
+    set from [sta::find_scene $corner]
+    set to [sta::find_scene test_$corner]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] in {ROUTING CUT}} {
+            est::set_layer_rc_cmd $layer $to [est::layer_resistance $layer $from] [est::layer_capacitance $layer $from]
+        }
+    }
+    foreach direction {h v} {
+        est::set_${direction}_wire_signal_rc_cmd $to [est::wire_signal_resistance $from] [est::wire_signal_capacitance $from]
+        est::set_${direction}_wire_clk_rc_cmd $to [est::wire_clk_resistance $from] [est::wire_clk_capacitance $from]
+    }
+}
+
 # parasitics
 # Only the input database's own extraction is read, never one of another
-# database, so that the repair sees the wires that it changes.
+# database, so that the repair sees the wires that it changes. It is read
+# before the constraints, because the port budgets count from the clock
+# arrivals, as at sign-off.
 foreach corner {slow fast} {
     read_spef -corner $corner ${input}_$corner.spef
+    read_spef -corner test_$corner ${input}_$corner.spef
 }
-report_worst_slack -max
-report_worst_slack -min
-set start [list [sta::worst_slack_scene [sta::find_scene slow] max] [sta::worst_slack_scene [sta::find_scene slow] min] \
-    [sta::worst_slack_scene [sta::find_scene fast] min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-puts "$stage: start setup [lindex $start 0] hold [lindex $start 1] [lindex $start 2] slew [lindex $start 3] capacitance [lindex $start 4]"
+
+# functional constraints
+sta::set_cmd_scene slow
+read_flow_constraints -mode func
+set_flow_slew_limit
+
+# test constraints
+# The test modes' hold paths, from the scan inputs and through the register
+# port's clock multiplexer, exist only with test_mode set. Shift and memory
+# BIST differ only in scan_en, which is left free so that one mode covers
+# both. The sign-off SDC helper keeps one list of ports with a referenced
+# input delay for the whole session, so it is cleared for the second mode.
+sta::set_cmd_scene test_slow
+set ::clock_arrival::referenced {}
+read_constraints constraints/mbist.sdc -mode test
+unset_case_analysis [get_ports scan_en]
+# scan_en is constant in shift and in memory BIST, so its own paths are
+# timed in neither; left free here, they failed setup by up to 1.2 ns into
+# the clock gates' scan enables.
+set_false_path -from [get_ports scan_en]
+set_flow_slew_limit
+sta::set_cmd_scene slow
+
+# slack by scene
+proc report_scenes {stage label} {
+    set figures {}
+    foreach scene {slow fast test_slow test_fast} {
+        lappend figures [format "%s setup %.3f hold %.3f" $scene \
+            [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $scene] max]}] \
+            [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $scene] min]}]]
+    }
+    set line "$label [join $figures {, }], [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+    puts "$stage: $line"
+    return $line
+}
+set start [report_scenes $stage start]
 
 # Each net is known by its pins and their places, so that the nets that the
 # repair touches can be found afterwards.
@@ -62,6 +102,10 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set before [$net getName] [net_signature $net]
 }
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
 
 # repair
 # Cells that exist now are locked, so that legalization moves only the new
@@ -75,15 +119,40 @@ foreach inst [$block getInsts] {
         lappend locked [list $inst [[$inst getMaster] getName]]
     }
 }
-if {$mode eq "func"} {
-    # Slew and capacitance first, since nets that the router detoured round
-    # congestion can carry several times their placed load.
-    repair_design
-    # Setup repair is bounded in passes, so that a layout far from closure
-    # still reaches sign-off with what a few passes gain.
-    repair_timing -setup -setup_margin 0.02 -max_passes 5
-}
+
+# A net that the repair changes loses its extracted parasitics. Without a
+# source of estimates it then has none (EST-0027), so repair saw its new
+# buffers drive no wire, and every rebuffering move failed (RSZ-0075). The
+# placement estimate is taken for those nets only; the others keep the
+# extraction.
+est::set_parasitics_src placement
+
+# Slew and capacitance first, since nets that the router detoured round
+# congestion can carry several times their placed load.
+repair_design
+# Setup repair is bounded in passes, so that a layout far from closure
+# still reaches sign-off with what a few passes gain.
+repair_timing -setup -setup_margin 0.02 -max_passes 5
+# Hold repair sees the setup slack of both modes and refuses a buffer where
+# it lacks room, so a test-mode hold fix no longer breaks functional setup.
 repair_timing -hold -hold_margin 0.05
+
+# Hold repair checks setup before each buffer but backs one out only when it
+# worsens the design's worst setup slack, which a failing path elsewhere
+# hides. A hold buffer that leaves a failing setup path through itself is
+# removed again.
+set removed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $existing $name] || ![string match hold* $name]} continue
+    set pin [get_pins -quiet $name/X]
+    if {[llength $pin] && [get_property $pin slack_max] < 0.0} {
+        lappend removed $name
+    }
+}
+if {[llength $removed]} {
+    remove_buffers {*}$removed
+}
 
 # Hold repair can leave a few endpoints. Each data pin among them gets a
 # delay cell of its own in front of it, where its setup slack allows. Ports
@@ -117,18 +186,30 @@ foreach entry $locked {
     [lindex $entry 0] setPlacementStatus PLACED
 }
 
-# reroute
-# A net whose pins changed or moved loses its wires, and the router lays
-# them again from new guides.
-set touched 0
+# touched nets
+# A net whose pins changed or moved is estimated afresh, so that the timing
+# before the route adds the estimates of the touched nets to the input's
+# extraction.
+set touched {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    lappend touched $net
+    set sta_net [get_nets -quiet $name]
+    if {[llength $sta_net]} {
+        est::estimate_parasitic_net $sta_net
+    }
+}
+set placed [report_scenes $stage placed]
+
+# reroute
+# A touched net loses its wires, and the router lays them again from new
+# guides.
+foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    incr touched
 }
 global_route -end_incremental
 
@@ -137,13 +218,13 @@ set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITE
 set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 1}]
 set route_args [list -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $iterations]
 set violations 0
-if {$touched} {
+if {[llength $touched]} {
     set violations [detailed_route_counted {*}$route_args]
 }
 
 # Long rerouted nets can break the antenna rules again.
 set round 0
-while {$touched && $round < $antenna_rounds && [check_antennas] > 0} {
+while {[llength $touched] && $round < $antenna_rounds && [check_antennas] > 0} {
     hold_macro_outputs 0
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     hold_macro_outputs 1
@@ -165,12 +246,12 @@ write_db $output.odb
 write_def $output.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $output.v
 read_extracted_parasitics [file tail $output]
+foreach corner {slow fast} {
+    read_spef -corner test_$corner $build_dir/[file tail $output]_$corner.spef
+}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
-write_stage_report $stage [list "mode $mode" \
-    [format "start slow setup %.3f ns, hold %.3f ns slow, %.3f ns fast, %d slew and %d capacitance violations" \
-        [expr {1e9 * [lindex $start 0]}] [expr {1e9 * [lindex $start 1]}] [expr {1e9 * [lindex $start 2]}] [lindex $start 3] [lindex $start 4]] \
-    "nets rerouted $touched" "hold delay cells $index" \
-    "router violations $violations" "antenna violations $antennas" \
-    "slew violations [sta::max_slew_violation_count]" "capacitance violations [sta::max_capacitance_violation_count]"]
+write_stage_report $stage [list $start $placed [report_scenes $stage routed] \
+    "nets rerouted [llength $touched]" "hold buffers removed for setup [llength $removed]" "hold delay cells $index" \
+    "router violations $violations" "antenna violations $antennas"]
