@@ -331,7 +331,7 @@ the band, east and west. Leaf clusters have at most 8 sinks, the fanout limit of
 Macro clock pins are taken from the trunk ahead of the registers, 0.5 to 0.7 ns early. This gives
 the 512x64 read path more time and meets the macros' input hold (up to 0.98 ns on ``A_DIN`` at the
 slow corner) with little padding. Each macro's branch of delay stages is sized with the tree on
-placement estimates and trimmed again on the routed extraction by every functional ECO session.
+placement estimates and trimmed again on the routed extraction by every ECO session.
 ``clk_reg`` and ``tck`` have small trees in the control group.
 
 Unit-level clock gates are ``clock_gate`` instances on ``sg13g2_slgcp_1``, one for each engine, the

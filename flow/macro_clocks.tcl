@@ -307,6 +307,9 @@ proc read_extraction {input nets} {
     estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner ${input}_$corner.spef
+        if {[sta::find_scene test_$corner] ne "NULL"} {
+            read_spef -corner test_$corner ${input}_$corner.spef
+        }
     }
     if {[llength $nets]} {
         estimate_nets $nets
