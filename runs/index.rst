@@ -689,3 +689,4 @@ Records of the runs that decided something follow the table.
    r24_calibrated_flow
    r25_timing_as_signed_off
    r26_macro_clock_trim
+   r27_eco_both_modes
