@@ -52,11 +52,10 @@ proc read_design {file} {
 }
 
 # Reads one mode's constraints and stops on any name that matches nothing,
-# which OpenSTA reports only as a warning. Further arguments go to read_sdc,
-# such as -mode.
-proc read_constraints {sdc args} {
+# which OpenSTA reports only as a warning.
+proc read_constraints {sdc} {
     utl::teeStringBegin
-    read_sdc {*}$args $sdc
+    read_sdc $sdc
     set messages [utl::teeStringEnd]
     set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $messages]
     if {$unmatched} {
@@ -71,8 +70,8 @@ proc read_constraints {sdc args} {
 # paths that no mode signs off: on run R19b's final database they were 126 of
 # 134 failing setup endpoints (-0.751 ns against -0.460 ns with scan_en at 0)
 # and took the repairs' passes from the real ones.
-proc read_flow_constraints {args} {
-    read_constraints constraints/func.sdc {*}$args
+proc read_flow_constraints {} {
+    read_constraints constraints/func.sdc
 }
 
 # Once the first repair has buffered the long wires under the kit's slew

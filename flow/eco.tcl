@@ -7,7 +7,7 @@
 # The corners that common.tcl defines become the functional mode's scenes, so
 # the mode is made first. The test mode gets scenes of its own. Commands that
 # build constraints go to the mode of the command scene, which set_cmd_scene
-# chooses; read_sdc -mode alone does not switch it.
+# chooses before each mode's constraints are read.
 set_mode func
 source flow/common.tcl
 source flow/routing.tcl
@@ -52,7 +52,7 @@ foreach corner {slow fast} {
 
 # functional constraints
 sta::set_cmd_scene slow
-read_flow_constraints -mode func
+read_flow_constraints
 set_flow_slew_limit
 
 # test constraints
@@ -63,7 +63,7 @@ set_flow_slew_limit
 # input delay for the whole session, so it is cleared for the second mode.
 sta::set_cmd_scene test_slow
 set ::clock_arrival::referenced {}
-read_constraints constraints/mbist.sdc -mode test
+read_constraints constraints/mbist.sdc
 unset_case_analysis [get_ports scan_en]
 # scan_en is constant in shift and in memory BIST, so its own paths are
 # timed in neither; left free here, they failed setup by up to 1.2 ns into
