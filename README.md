@@ -18,50 +18,42 @@ the integration notes and the design review table. Run records are in [runs/](ru
 
 ## Status
 
-The block is not signed off. The RTL is frozen at commit 204a6f1, and the outline is fixed at
-4,218.24 by 1,054.62 um (4.449 mm2). No release is tagged, since no `make signoff` from a clean
-checkout has yet given SIGNOFF PASS or reached the end of a flow with the changes below.
+The block is not signed off. The RTL is frozen at commit 204a6f1 (one change to the scheduler's
+free-slot search was tried in run R21 and withdrawn, record Timing as signed off), and the outline
+is fixed at 4,218.24 by 1,054.62 um (4.449 mm2). No release is tagged, since no `make signoff`
+from a clean checkout has yet reached the end of the flow with the current scripts.
 
 The last complete `make signoff` is run R16's (commit dc6584b): SIGNOFF FAIL with 22 checks
-passing, the figures of `runs/signoff.csv`. Since then the flow has changed at each cause that its
-sign-off showed (records ECO as a loop on its own extraction, Calibrated estimates, antennas and
-overflow at global route, Wire parasitics calibrated on the routed extraction, TopMetal1 spacing
-misses):
+passing, the figures of `runs/signoff.csv`. The latest sign-off is of run R19b's first ECO round
+(commit 903e597), by hand, with sign-off's slack, electrical, clocks and layout checks: routing,
+LVS and DRC clean, placement, grid, parasitics, corners, constraints and exceptions passing, one
+antenna net, functional setup -0.454 ns and mbist setup -0.383 ns, every hold item met, five slew
+pins at two macros, 22 ports without a buffer, and the register port's test clock 0.608 ns late
+(record Timing as signed off). `signoff/pending` carries these figures.
 
-- The ECO is a loop of functional and test-mode sessions, each on its input's own extraction, so
-  that it repairs the nets that its own route lengthens and the hold of the shift and memory BIST
-  modes. The fast corner's parasitics of every stage were 0.786 of nominal instead of 0.88; both
-  corners are now scaled from one extraction.
-- Every estimate uses wire parasitics fitted to the routed extraction. Global route read run R16 at
-  -0.323 ns where its extraction gave -1.365 ns; with the fitted values it reads -1.343 ns. Setup
-  margins of 0.3 ns at placement and the clock tree and 0.2 ns at global route follow from the gap
-  that remains.
-- Antenna diodes go in on the global route (500 nets to none in a minute), and one round follows
-  the detailed route: 21 nets left on run R18 against 468 without repair.
-- The repaired layout is routed again globally with the critical nets kept first: overflow 0 on run
-  R19b, where run R16 carried 54 into the detailed route.
-- TopMetal1 wires are held to their tracks, and each TopMetal1 strap covers the vias that it holds
-  (the causes of the TM1.b and TM1.a misses of runs R16 and R16b).
+The scripts have changed at each cause that this sign-off showed:
 
-Run R17 took run R16's final database through the first functional session of the ECO loop:
-setup -1.365 to -0.732 ns, hold -0.262 to +0.037 ns slow, antenna nets 462 to 68. `signoff run`
-and the project's checks then ran on that database by hand (record ECO as a loop on its own
-extraction); `signoff/pending` carries its figures. That sign-off ended SIGNOFF FAIL with 23 checks passing, record failing
-only because `runs/signoff.csv` holds run R16's figures, and antenna, electrical, slack, lvs,
-routing and drc open (68 antenna nets; the bank 6 BIST enable at 5.54 ns
-behind a net that the session's route lengthened; setup -0.732 ns; test-mode hold -0.477 ns, which
-the unfinished test session repairs; one Metal5 short; TM1.a at a strap's end), and among the
-project's checks clock skew and flat timing fail while the four-state reset, the proof, scan
-shift, power ratio (1.35) and IR drop (12.9 mV) pass. Run R19b, the first run with all the changes,
-reached global route at setup -1.120 ns on the calibrated estimate, hold -0.087 ns and overflow 0,
-and its final database, extracted, at setup -0.751 ns (TNS -67.5 ns), hold -0.086 ns slow and
--0.149 ns fast, 0 router violations after 15 passes and 25 antenna nets, where run R16's final
-database missed setup by 1.365 ns with 468 antenna nets. Its ECO loop and sign-off had not finished
-when these figures were written.
+- The flow times the functional mode as sign-off does, with `scan_en` at 0. With it free, 126 of
+  134 failing endpoints of run R19b's final database were enable paths that no mode signs off,
+  and they took the repairs' passes.
+- Placement buffers every switching port, and holds the tie cells of macro inputs at their pins.
+- The register port's test clock leaves the balanced leaf of its tap for a delay chain of its own,
+  sized with `test_mode` set.
+- Each ECO session repairs the functional and test modes in one timer, so that a test-mode hold
+  cell cannot break functional setup, and estimates the nets that its repair changes (record ECO
+  repair of both modes in one session). It first trims each macro's early clock on the routed
+  extraction (12 of 12 macros inside 0.5 to 0.7 ns after one session on run R19b, record Early
+  macro clocks trimmed on routed wires).
 
-The remaining setup misses sit on a few paths that margin does not reach: the scheduler's
-free-slot register, the combiner's entry data and request registers behind `xbar_req_valid`, and
-engine 1's link counter.
+Run R20 is the first run with these scripts (commit 20950fb to the final stage, 954fecc from the
+detailed route on; the scripts of its earlier stages are equal in both): placement -0.523 ns with
+one failing endpoint, the clock tree -0.073 ns with one failing endpoint, hold +0.107 ns slow and
++0.029 ns fast, all 12 macros 0.547 to 0.654 ns early. Its later stages were running when these
+figures were written (table of runs).
+
+The one remaining setup path of run R20's placement and clock tree is the scheduler's free-slot
+register behind a ripple chain of 32 gates (`u_scheduler.slot_free_id[0]`); on routed wires the
+combiner's entry data behind `tag_read` joins it.
 
 | item | state |
 |---|---|
@@ -70,12 +62,12 @@ engine 1's link counter.
 | RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1 |
 | bench, mutants, coverage | pass in sign-off (runs R16, R17) |
 | read-latency proof of the crossbar | passes (k-induction) |
-| floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement -0.519 ns on calibrated estimates (run R19) |
-| clock tree | setup -0.966 ns, hold +0.121 ns slow and +0.032 ns fast, 11 of 12 macros in their lead window (run R19, calibrated) |
+| floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement -0.523 ns, one failing endpoint, on calibrated estimates with `scan_en` at 0 (run R20) |
+| clock tree | setup -0.073 ns (one endpoint), hold +0.107 ns slow and +0.029 ns fast, 12 of 12 macros 0.547 to 0.654 ns early, the register port's test clock 0.09 ns ahead of the registers' mean (run R20) |
 | global routing | overflow 0 after repair, setup -1.120 ns, 1 antenna net (run R19b) |
 | detailed routing, final stage, GDS | run R19b: 0 router violations in 15 passes, 25 antenna nets after one round, final setup -0.751 ns and hold -0.149 ns fast on extracted wires (run R18: 0 in 9 passes, 21 antenna nets) |
-| ECO | loop of functional and test sessions; run R17's first functional session reached 1 router violation (a Metal5 short at engine 0's path memory) and 68 antenna nets |
-| sign-off of the routed database | run R17's first ECO session, by hand: see `signoff/pending` |
+| ECO | loop of sessions that each trim the macro clocks and repair both modes in one timer; one such session on run R19b's final database: func setup -0.442 ns (2 endpoints), func hold met, test-mode hold -0.112 ns at three scan inputs into the register port (record ECO repair of both modes in one session) |
+| sign-off of the routed database | run R19b's first ECO round, by hand, in part: routing, LVS and DRC clean; see `signoff/pending` |
 | hand-off views | built from run R16b's ECO database and read back by OpenROAD, OpenSTA and KLayout; the Liberty models match the block's timing without on-chip variation to within 7 ps (record Hand-off views of run R16b) |
 
 Open items are listed with their figures in `signoff/pending`.
@@ -90,22 +82,22 @@ figures come from the runs named in runs/ (table of runs).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 117 MHz (8.547 ns) | slow-corner setup in sign-off -1.050 ns after run R16's ECO (dc6584b) and -0.732 ns after run R17's first ECO session (e556764, 19 endpoints, -3.55 ns in all); on calibrated estimates -0.519 ns after placement, -0.966 ns after the clock tree (run R19, 430ec59) -1.120 ns at global route and -0.751 ns on the extracted final database (run R19b, 903e597) | runs, sign-off |
-| hold | met at slow and fast | in sign-off after run R17's first ECO session: func met at slow, -0.055 ns fast (4 endpoints); shift and mbist -0.477 ns slow and -0.247 ns fast (scan inputs into the register port, 58 to 105 endpoints), which the ECO's test session repairs (130 endpoints, 112 buffers in run R17, not finished) | sign-off |
+| clock | 117 MHz (8.547 ns) | slow-corner setup in sign-off -0.454 ns func and -0.383 ns mbist after run R19b's first ECO round (903e597, by hand, 13 and 10 endpoints); -0.442 ns (2 endpoints) after one session of both modes on the same database (f3cbbae); on calibrated estimates with `scan_en` at 0, -0.523 ns after placement and -0.073 ns after the clock tree, one endpoint each (run R20, 20950fb) | runs, sign-off |
+| hold | met at slow and fast | every hold item of every mode met in sign-off after run R19b's first ECO round (worst 0.050 ns, fast); the one-session ECO on the same database left -0.112 ns at three scan inputs into the register port, whose late test clock the clock tree of commit 20950fb removes | sign-off |
 | cycles per 8PSK burst | at most 5,400 | 4,327 | bench, workload |
 | bursts of the measured frame finished in time | at least 256 | 256 | bench, workload |
 | missed deadlines | 0 | 0 | bench, workload |
 | read latency without contention | at most 5 cycles | 3 cycles, proved | formal proof |
-| cells | about 32,000 planned | 72,082 synthesized (frozen RTL, registers kept), 107,505 at global route (run R19b, without fill and diodes) | synthesis, runs |
+| cells | about 32,000 planned | 72,082 synthesized (frozen RTL, registers kept), 104,008 after the clock tree (run R20, without fill and diodes) | synthesis, runs |
 | utilization at the floorplan | 52% | 52.01% (CI, 3e6b789) | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
 | scan chains | 8 within 5% | 1,763 flip-flops each (CI, dc6584b); every chain shifts its pattern out on run R16's ECO netlist | floorplan check, scan-shift script |
-| macro clock lead | 0.5 to 0.7 ns | 0.536 to 0.725 ns after the clock tree, 11 of 12 (run R19, calibrated); 0.507 to 0.793 ns, 4 of 12, on the extracted database of run R17's first ECO session, where register skew is 0.790 ns slow | runs, skew script |
+| macro clock lead | 0.5 to 0.7 ns | 0.547 to 0.654 ns, 12 of 12, after the clock tree (run R20); 0.536 to 0.675 ns, 12 of 12, after one trimmed ECO session on run R19b's final database, where register skew is 1.046 ns slow and 0.542 ns fast | runs, skew script |
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% | sign-off |
 | coverage | 90% lines and branches | 99.5%, 99.4% | sign-off |
 | power virus over workload | at least 1.3 | 1.35 (85.59 mW over 63.57 mW) on the extracted database of run R17's first ECO session; an estimate, since the SRAMs have only a typical power model | power-ratio script |
 | global route overflow | none | 0 (run R19b, 903e597); 54 after repair in run R16 | runs |
-| detailed route | no violations | 0 after 9 passes with diodes from the global route, 0 again after its antenna round (run R18, 3d401f2); after run R17's first ECO session 1 left, a Metal5 short, which sign-off finds too | runs, sign-off |
+| detailed route | no violations | 0 on run R19b (15 passes) and after its first ECO round, where sign-off finds routing, LVS and DRC clean | runs, sign-off |
 | static IR drop at 1.25 times, each activity | 24 mV from the taps | 12.9 mV worst (memory BIST) on run R17's first ECO session, from the ten taps; the chip's TopMetal2 drop adds to it (record Power and IR drop for the top level) | IR script |
 | memory BIST on all 12 macros | pass | pass on the RTL (bench) and on run R17's ECO netlist (gate simulation in sign-off) | bench, sign-off |
 
