@@ -75,10 +75,11 @@ Open items are listed with their figures in `signoff/pending`.
 ## Targets and measured results
 
 Figures of the bench, mutants and coverage come from the sign-off of run R17 (commit e556764);
-`bash .ci/run` passed on a clean checkout of commit 6bcdbc4 with `THREADS=4` and an empty home
-folder in 45 minutes, beside two flow runs and a sign-off on the same machine. Placement, which CI
-runs, takes 29 minutes instead of 12 since its repair works on the calibrated estimates. Layout
-figures come from the runs named in runs/ (table of runs).
+the bench, mutants and coverage pass again in CI. `bash .ci/run` passed on a clean checkout of
+commit 1e0ad4b with `THREADS=4` and an empty home folder in 47 minutes, beside a flow run and an
+ECO session on the same machine; later commits change only the ECO's scripts, records and
+documents, which CI does not run. Layout figures come from the runs named in runs/ (table of
+runs).
 
 | target | specification | measured | source |
 |---|---|---|---|
