@@ -191,16 +191,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend chain_lengths [llength $order]
 }
 
+# scan enable
+# The functional constraints hold scan_en at 0, and the timer gives a
+# constant net no slew, so repair_design left all 15,119 loads of the enable
+# on one net (run R20), on which global routing's antenna check then ran for
+# over 50 minutes. Port buffers and electrical repair run with the enable
+# free, and setup repair without it.
+proc repair_design_scan_free {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # port buffers
 # Every port that switches meets a buffer of its own before any logic, as
 # sign-off's electrical check asks (22 ports met logic directly on run R19b).
-# Clock ports and the ports under case analysis (test_mode, scan_en) are left
-# out by the command.
+# Clock ports and test_mode, which is constant in every mode, are left out by
+# the command.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
 
 # repair and legalization
 estimate_parasitics -placement
-repair_design
+repair_design_scan_free
 
 # setup repair at the slow corner, so that the placed slack shows the logic
 # and not the fanout trees that repair_design builds. Three passes still
@@ -214,7 +228,7 @@ detailed_placement
 # the same repair again at the flow's slew limit
 set_flow_slew_limit
 estimate_parasitics -placement
-repair_design
+repair_design_scan_free
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 detailed_placement
