@@ -643,13 +643,22 @@ Records of the runs that decided something follow the table.
      - 1,941,992
    * - Run R20, functional timing as signed off, port buffers, macro ties held, register port's test clock
      - 03a36f6 to placement, 20950fb from the clock tree (8 threads)
-     - placement
-     - -0.523
-     - -0.523
-     - -0.476
+     - global route, stopped in its antenna repair (``scan_en`` left on one net of 15,119 loads); figures of the clock tree
+     - -0.073
+     - -0.073
+     - 0.029
      - -
      - -
-     - 1,711,224
+     - 1,879,566
+   * - Run R22, run R20's flow with the scan enable buffered at placement
+     - cb8152d (8 threads)
+     - running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - Run R21, run R20's flow with the free-slot search changed in the RTL
      - 7b6b4ba (8 threads)
      - placement (stopped)

@@ -31,8 +31,16 @@ and clock gate was timed as setup paths that no mode signs off. On run R19b's fi
      - 8
 
 The repairs at placement, clock tree and global route spent their passes on the 126 enable paths.
-The flow now times the functional mode as sign-off does. The ECO's test session still frees
-``scan_en`` for its hold repair. The clock-tree script of commit 20950fb, run on run R19's placement with
+The flow now times the functional mode as sign-off does. The ECO's test scenes still free
+``scan_en`` for their hold repair.
+
+Held at 0, the enable's net has no slew in the timer, and ``repair_design`` skipped it: run R20
+placed all 15,119 loads of ``scan_en`` on one net. Its clock tree was fine (-0.073 ns), and its
+global route repaired to -0.155 ns on three endpoints, but the antenna check of global routing
+then ran on that one net for over 50 minutes (one thread in ``ant::wiresToPolygonSetMap``, seen
+with gdb), and the run was stopped. Placement now runs ``buffer_ports`` and ``repair_design``
+with the enable free and sets it to 0 again for setup repair; on run R20's placement that gave the
+port a buffer and the net 2,580 buffers. Run R22 carries the fix. The clock-tree script of commit 20950fb, run on run R19's placement with
 these constraints, read -0.110 ns (hold +0.121 ns slow, +0.032 ns fast) where run R19 had read
 -0.966 ns.
 
