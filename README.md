@@ -45,13 +45,16 @@ The scripts have changed at each cause that this sign-off showed:
   extraction (12 of 12 macros inside 0.5 to 0.7 ns after one session on run R19b, record Early
   macro clocks trimmed on routed wires).
 
-Run R20 is the first run with these scripts (commit 20950fb to the final stage, 954fecc from the
-detailed route on; the scripts of its earlier stages are equal in both): placement -0.523 ns with
-one failing endpoint, the clock tree -0.073 ns with one failing endpoint, hold +0.107 ns slow and
-+0.029 ns fast, all 12 macros 0.547 to 0.654 ns early. Its later stages were running when these
-figures were written (table of runs).
+Run R20 was the first run with these scripts (commit 20950fb): placement -0.523 ns with one
+failing endpoint, the clock tree -0.073 ns with one failing endpoint, hold +0.107 ns slow and
++0.029 ns fast, all 12 macros 0.547 to 0.654 ns early, and global route -0.155 ns on three
+endpoints after its repairs. It was stopped in global route's antenna repair, which ran for over
+50 minutes on the scan enable: held at 0 by the constraints, that net had no slew for
+`repair_design`, and all 15,119 loads stayed on it. Placement now buffers it with the enable free
+(commit cb8152d), and run R22, a `make signoff` of that commit in a clone whose synthesis,
+floorplan and power grid stamps matched, was running when these figures were written.
 
-The one remaining setup path of run R20's placement and clock tree is the scheduler's free-slot
+The one remaining setup path of run R20's placement, clock tree and global route is the scheduler's free-slot
 register behind a ripple chain of 32 gates (`u_scheduler.slot_free_id[0]`); on routed wires the
 combiner's entry data behind `tag_read` joins it.
 
