@@ -101,6 +101,17 @@ there at +0.19 ns the hold cells no longer fit, since the port's test clock arri
 the registers' mean on this clock tree; the clock-tree fix of record Timing as signed off removes
 that lateness for later runs. The setup misses are ``u_combiner.tag_read[0]`` to
 ``entry_data[9]`` (-0.442 ns, estimated -0.14 ns before the route) and ``slot_free_id[0]``
-(-0.249 ns). The merged script (commit 5769e7a) was run on the same database up to its repair
-and gave the same figures before the route as commit f3cbbae; it was stopped there, so its route
-has not been seen.
+(-0.249 ns). The merged script, with the macro clock trim (commit 954fecc's ``flow/eco.tcl``), was run once
+on the same database with 3 threads. It gave the same figures as commit f3cbbae before the route,
+trimmed engine 0's path memory (one change), rerouted 898 nets to 0 router violations and left 3
+antenna nets. Its own report on the routed extraction::
+
+    slow  setup  -0.435 ns (tns    -0.689)   hold   0.092 ns
+    fast  setup   3.121 ns (tns     0.000)   hold   0.034 ns
+    routed slow setup -0.435 hold 0.092, fast setup 3.121 hold 0.034, test_slow setup -0.436
+        hold -0.111, test_fast setup 3.245 hold -0.096, 288 slew and 704 capacitance violations
+
+The project's clock-skew script passes on that database: 12 of 12 macros 0.537 to 0.676 ns early
+at the slow corner, register skew 1.051 ns slow and 0.545 ns fast. Sign-off was not run on it. The
+704 capacitance misses are the macro outputs, whose views in the platform carry a limit that no
+load meets; sign-off reads the kit's views and passes them.
