@@ -69,7 +69,7 @@ combiner's entry data behind `tag_read` joins it.
 | clock tree | setup -0.073 ns (one endpoint), hold +0.107 ns slow and +0.029 ns fast, 12 of 12 macros 0.547 to 0.654 ns early, the register port's test clock 0.09 ns ahead of the registers' mean (run R20) |
 | global routing | overflow 0 after repair, setup -1.120 ns, 1 antenna net (run R19b) |
 | detailed routing, final stage, GDS | run R19b: 0 router violations in 15 passes, 25 antenna nets after one round, final setup -0.751 ns and hold -0.149 ns fast on extracted wires (run R18: 0 in 9 passes, 21 antenna nets) |
-| ECO | loop of sessions that each trim the macro clocks and repair both modes in one timer; one such session on run R19b's final database: func setup -0.442 ns (2 endpoints), func hold met, test-mode hold -0.112 ns at three scan inputs into the register port (record ECO repair of both modes in one session) |
+| ECO | loop of sessions that each trim the macro clocks and repair both modes in one timer; one session of commit 954fecc on run R19b's final database: func setup -0.435 ns (TNS -0.69 ns), func hold met, test-mode hold -0.111 ns at scan inputs into the register port, 0 router violations, 3 antenna nets (record ECO repair of both modes in one session) |
 | sign-off of the routed database | run R19b's first ECO round, by hand, in part: routing, LVS and DRC clean; see `signoff/pending` |
 | hand-off views | built from run R16b's ECO database and read back by OpenROAD, OpenSTA and KLayout; the Liberty models match the block's timing without on-chip variation to within 7 ps (record Hand-off views of run R16b) |
 
@@ -96,7 +96,7 @@ runs).
 | utilization at the floorplan | 52% | 52.01% (CI, 3e6b789) | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
 | scan chains | 8 within 5% | 1,763 flip-flops each (CI, dc6584b); every chain shifts its pattern out on run R16's ECO netlist | floorplan check, scan-shift script |
-| macro clock lead | 0.5 to 0.7 ns | 0.547 to 0.654 ns, 12 of 12, after the clock tree (run R20); 0.536 to 0.675 ns, 12 of 12, after one trimmed ECO session on run R19b's final database, where register skew is 1.046 ns slow and 0.542 ns fast | runs, skew script |
+| macro clock lead | 0.5 to 0.7 ns | 0.547 to 0.654 ns, 12 of 12, after the clock tree (run R20); the clock-skew script passes on one ECO session of commit 954fecc on run R19b's final database (0.537 to 0.676 ns, 12 of 12), where register skew is 1.051 ns slow and 0.545 ns fast | runs, skew script |
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% | sign-off |
 | coverage | 90% lines and branches | 99.5%, 99.4% | sign-off |
 | power virus over workload | at least 1.3 | 1.35 (85.59 mW over 63.57 mW) on the extracted database of run R17's first ECO session; an estimate, since the SRAMs have only a typical power model | power-ratio script |
