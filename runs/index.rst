@@ -650,15 +650,6 @@ Records of the runs that decided something follow the table.
      - -
      - -
      - 1,879,566
-   * - Run R22, run R20's flow with the scan enable buffered at placement
-     - cb8152d (8 threads)
-     - running
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
    * - Run R21, run R20's flow with the free-slot search changed in the RTL
      - 7b6b4ba (8 threads)
      - placement (stopped)
@@ -668,6 +659,15 @@ Records of the runs that decided something follow the table.
      - -
      - -
      - 1,733,031
+   * - Run R22, run R20's flow with the scan enable buffered at placement
+     - cb8152d (8 threads)
+     - clock tree (placement -0.519 ns, one endpoint); global route running
+     - -0.110
+     - -0.110
+     - 0.041
+     - -
+     - -
+     - 1,902,981
 
 .. toctree::
    :maxdepth: 1

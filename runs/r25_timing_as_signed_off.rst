@@ -137,3 +137,13 @@ DRC find nothing, and fail only because the pending rows of run R17 no longer ma
 TopMetal1 fixes of commits 52e1e05 and ef260bd hold on a full layout. Antenna finds one net
 (``net28298`` on Metal4 at a clock gate's enable, ratio 227.08 against 200). DRC took 98 minutes.
 Density was not checked by the deck.
+
+Run R22
+-------
+
+Run R22 is a ``make signoff`` of commit cb8152d, in a clone whose synthesis, floorplan and power
+grid stamps matched that commit's inputs. Its placement (picture ``runs/place.png``, cell density)
+ended at -0.519 ns on one endpoint, ``u_scheduler.slot_free_id[0]``, and its clock tree at
+-0.110 ns on one endpoint, hold +0.103 ns slow and +0.041 ns fast, all 12 macros 0.543 to
+0.660 ns early, and the register port's 86 registers at 3.752 ns against the other registers'
+3.892 ns with ``test_mode`` set. Its global route was running when this record was written.
