@@ -51,10 +51,13 @@ failing endpoint, the clock tree -0.073 ns with one failing endpoint, hold +0.10
 endpoints after its repairs. It was stopped in global route's antenna repair, which ran for over
 50 minutes on the scan enable: held at 0 by the constraints, that net had no slew for
 `repair_design`, and all 15,119 loads stayed on it. Placement now buffers it with the enable free
-(commit cb8152d), and run R22, a `make signoff` of that commit in a clone whose synthesis,
-floorplan and power grid stamps matched, was running when these figures were written.
+(commit cb8152d). Run R22, a `make signoff` of that commit in a clone whose synthesis,
+floorplan and power grid stamps matched, reached placement at -0.519 ns and the clock tree at
+-0.110 ns, one failing endpoint each, hold +0.103 ns slow and +0.041 ns fast, all 12 macros 0.543
+to 0.660 ns early, and the register port's test clock 0.14 ns ahead of the registers' mean. Its
+global route was running when these figures were written.
 
-The one remaining setup path of run R20's placement, clock tree and global route is the scheduler's free-slot
+The one remaining setup path of runs R20 and R22 before the detailed route is the scheduler's free-slot
 register behind a ripple chain of 32 gates (`u_scheduler.slot_free_id[0]`); on routed wires the
 combiner's entry data behind `tag_read` joins it.
 
@@ -65,8 +68,8 @@ combiner's entry data behind `tag_read` joins it.
 | RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1 |
 | bench, mutants, coverage | pass in sign-off (runs R16, R17) |
 | read-latency proof of the crossbar | passes (k-induction) |
-| floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement -0.523 ns, one failing endpoint, on calibrated estimates with `scan_en` at 0 (run R20) |
-| clock tree | setup -0.073 ns (one endpoint), hold +0.107 ns slow and +0.029 ns fast, 12 of 12 macros 0.547 to 0.654 ns early, the register port's test clock 0.09 ns ahead of the registers' mean (run R20) |
+| floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement -0.519 ns, one failing endpoint, on calibrated estimates with `scan_en` at 0 and its net buffered (run R22) |
+| clock tree | setup -0.110 ns (one endpoint), hold +0.103 ns slow and +0.041 ns fast, 12 of 12 macros 0.543 to 0.660 ns early, the register port's test clock 0.14 ns ahead of the registers' mean (run R22) |
 | global routing | overflow 0 after repair, setup -1.120 ns, 1 antenna net (run R19b) |
 | detailed routing, final stage, GDS | run R19b: 0 router violations in 15 passes, 25 antenna nets after one round, final setup -0.751 ns and hold -0.149 ns fast on extracted wires (run R18: 0 in 9 passes, 21 antenna nets) |
 | ECO | loop of sessions that each trim the macro clocks and repair both modes in one timer; one session of commit 954fecc on run R19b's final database: func setup -0.435 ns (TNS -0.69 ns), func hold met, test-mode hold -0.111 ns at scan inputs into the register port, 0 router violations, 3 antenna nets (record ECO repair of both modes in one session) |
@@ -86,13 +89,13 @@ runs).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 117 MHz (8.547 ns) | slow-corner setup in sign-off -0.454 ns func and -0.383 ns mbist after run R19b's first ECO round (903e597, by hand, 13 and 10 endpoints); -0.442 ns (2 endpoints) after one session of both modes on the same database (f3cbbae); on calibrated estimates with `scan_en` at 0, -0.523 ns after placement and -0.073 ns after the clock tree, one endpoint each (run R20, 20950fb) | runs, sign-off |
+| clock | 117 MHz (8.547 ns) | slow-corner setup in sign-off -0.454 ns func and -0.383 ns mbist after run R19b's first ECO round (903e597, by hand, 13 and 10 endpoints); -0.442 ns (2 endpoints) after one session of both modes on the same database (f3cbbae); on calibrated estimates with `scan_en` at 0, -0.519 ns after placement and -0.110 ns after the clock tree, one endpoint each (run R22, cb8152d) | runs, sign-off |
 | hold | met at slow and fast | every hold item of every mode met in sign-off after run R19b's first ECO round (worst 0.050 ns, fast); the one-session ECO on the same database left -0.112 ns at three scan inputs into the register port, whose late test clock the clock tree of commit 20950fb removes | sign-off |
 | cycles per 8PSK burst | at most 5,400 | 4,327 | bench, workload |
 | bursts of the measured frame finished in time | at least 256 | 256 | bench, workload |
 | missed deadlines | 0 | 0 | bench, workload |
 | read latency without contention | at most 5 cycles | 3 cycles, proved | formal proof |
-| cells | about 32,000 planned | 72,082 synthesized (frozen RTL, registers kept), 104,008 after the clock tree (run R20, without fill and diodes) | synthesis, runs |
+| cells | about 32,000 planned | 72,082 synthesized (frozen RTL, registers kept), 106,570 after the clock tree (run R22, without fill and diodes) | synthesis, runs |
 | utilization at the floorplan | 52% | 52.01% (CI, 3e6b789) | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
 | scan chains | 8 within 5% | 1,763 flip-flops each (CI, dc6584b); every chain shifts its pattern out on run R16's ECO netlist | floorplan check, scan-shift script |
