@@ -99,7 +99,7 @@ runs).
 | utilization at the floorplan | 52% | 52.01% (CI, 3e6b789) | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
 | scan chains | 8 within 5% | 1,763 flip-flops each (CI, dc6584b); every chain shifts its pattern out on run R16's ECO netlist | floorplan check, scan-shift script |
-| macro clock lead | 0.5 to 0.7 ns | 0.547 to 0.654 ns, 12 of 12, after the clock tree (run R20); the clock-skew script passes on one ECO session of commit 954fecc on run R19b's final database (0.537 to 0.676 ns, 12 of 12), where register skew is 1.051 ns slow and 0.545 ns fast | runs, skew script |
+| macro clock lead | 0.5 to 0.7 ns | 0.543 to 0.660 ns, 12 of 12, after the clock tree (run R22); the clock-skew script passes on one ECO session of commit 954fecc on run R19b's final database (0.537 to 0.676 ns, 12 of 12), where register skew is 1.051 ns slow and 0.545 ns fast | runs, skew script |
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% | sign-off |
 | coverage | 90% lines and branches | 99.5%, 99.4% | sign-off |
 | power virus over workload | at least 1.3 | 1.35 (85.59 mW over 63.57 mW) on the extracted database of run R17's first ECO session; an estimate, since the SRAMs have only a typical power model | power-ratio script |
