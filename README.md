@@ -66,12 +66,12 @@ combiner's entry data behind `tag_read` joins it.
 | specification, interface, engine and combining chapters, integration notes, design review | written |
 | reference model and generated vectors | bit-exact with the RTL on every bench run |
 | RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1 |
-| bench, mutants, coverage | pass in sign-off (runs R16, R17) |
+| bench, mutants, coverage | pass in sign-off (runs R16, R17) and in CI |
 | read-latency proof of the crossbar | passes (k-induction) |
 | floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement -0.519 ns, one failing endpoint, on calibrated estimates with `scan_en` at 0 and its net buffered (run R22) |
 | clock tree | setup -0.110 ns (one endpoint), hold +0.103 ns slow and +0.041 ns fast, 12 of 12 macros 0.543 to 0.660 ns early, the register port's test clock 0.14 ns ahead of the registers' mean (run R22) |
-| global routing | overflow 0 after repair, setup -1.120 ns, 1 antenna net (run R19b) |
-| detailed routing, final stage, GDS | run R19b: 0 router violations in 15 passes, 25 antenna nets after one round, final setup -0.751 ns and hold -0.149 ns fast on extracted wires (run R18: 0 in 9 passes, 21 antenna nets) |
+| global routing | overflow 0 after repair, setup -1.120 ns timed with `scan_en` free, 1 antenna net (run R19b); -0.155 ns on three endpoints with `scan_en` at 0 before run R20 was stopped |
+| detailed routing, final stage, GDS | run R19b: 0 router violations in 15 passes, 25 antenna nets after one round, final setup -0.460 ns (8 endpoints) in sign-off's functional view and -0.751 ns with `scan_en` free, hold -0.149 ns fast, on extracted wires (run R18: 0 in 9 passes, 21 antenna nets) |
 | ECO | loop of sessions that each trim the macro clocks and repair both modes in one timer; one session of commit 954fecc on run R19b's final database: func setup -0.435 ns (TNS -0.69 ns), func hold met, test-mode hold -0.111 ns at scan inputs into the register port, 0 router violations, 3 antenna nets (record ECO repair of both modes in one session) |
 | sign-off of the routed database | run R19b's first ECO round, by hand, in part: routing, LVS and DRC clean; see `signoff/pending` |
 | hand-off views | built from run R16b's ECO database and read back by OpenROAD, OpenSTA and KLayout; the Liberty models match the block's timing without on-chip variation to within 7 ps (record Hand-off views of run R16b) |
