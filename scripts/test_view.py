@@ -93,7 +93,7 @@ def main():
         "sequencing": [
             "test_mode changes only while rst_core_n and rst_reg_n are both low",
             "with test_mode at 1 clk_core clocks the clk_reg domain and the reset synchronizers are bypassed",
-            "scan_en is 1 while the chains shift and 0 for capture, and is timed against clk_core as the scan inputs are",
+            "scan_en is 1 while the chains shift and 0 for capture; it has the scan inputs' budget against clk_core, and since each mode holds it constant its own paths are not timed",
             "after memory BIST or scan, rst_core_n and rst_reg_n are asserted and test_mode returned to 0 before traffic",
         ],
         "scan": {
