@@ -1,19 +1,35 @@
 #!/bin/bash
 # ECO loop on the final database: each round is one session of flow/eco.tcl
 # on the previous round's routed and extracted database. The loop stops
-# after a round that touched no net, or one that gained nothing on the
-# functional slack.
+# after a round that touched no net, or one that gained nothing on the worst
+# slack of any scene.
 set -eo pipefail
 build=${BUILD_DIR:-build/eqp}
 rounds=${ECO_ROUNDS:-3}
 openroad="openroad -exit -no_init"
 
-figure() {
-    awk -v corner="$2" -v field="$3" '$1 == corner && $2 == "setup" { print (field == "setup" ? $3 : $8) }' "$1"
+# A round is scored by the sum of its negative figures on the routed line,
+# setup and hold of the functional and test scenes, so that a round which
+# fixes test-mode hold counts even while functional setup stays the worst.
+# Between rounds of equal score, fewer antenna violations decide.
+score() {
+    awk '$1 == "routed" {
+        score = 0
+        for (i = 2; i < NF; i++) {
+            if ($i == "setup" || $i == "hold") {
+                value = $(i + 1)
+                sub(/,$/, "", value)
+                if (value + 0 < 0) score += value
+            }
+        }
+        printf "%.3f\n", score
+    }' "$1"
 }
 
 input=$build/final
-previous=""
+best=""
+best_score=""
+best_antennas=""
 for round in $(seq 1 "$rounds"); do
     output=$build/eco_$round
     echo "eco round $round"
@@ -22,22 +38,31 @@ for round in $(seq 1 "$rounds"); do
     report=$build/reports/eco_$round.txt
     grep "" "$report"
 
+    round_score=$(score "$report")
+    if [ -z "$round_score" ]; then
+        echo "eco: no routed line in $report"
+        exit 1
+    fi
+    round_antennas=$(awk '$1 == "antenna" && $2 == "violations" { print $3 }' "$report")
+    if [ -z "$best" ] || awk -v r="$round_score" -v b="$best_score" -v ra="$round_antennas" -v ba="$best_antennas" \
+        'BEGIN { exit !(r > b + 0.005 || (r > b - 0.005 && ra + 0 < ba + 0)) }'; then
+        best=$output
+        best_score=$round_score
+        best_antennas=$round_antennas
+    else
+        echo "eco: round $round gained nothing (score $round_score ns against $best_score ns)"
+        break
+    fi
     if grep -qx "nets rerouted 0" "$report"; then
         echo "eco: round $round touched no net"
         break
     fi
-    setup=$(figure "$report" slow setup)
-    hold=$(figure "$report" slow hold)
-    if [ -n "$previous" ] && awk -v s="$setup" -v h="$hold" -v p="$previous" \
-        'BEGIN { split(p, v, " "); exit !(s < v[1] + 0.005 && h < v[2] + 0.005) }'; then
-        echo "eco: round $round gained nothing on slack ($setup, $hold against $previous)"
-        break
-    fi
-    previous="$setup $hold"
 done
 
-# the last session's results are the ECO's
+# A round that made things worse is dropped, and the best round's results
+# are the ECO's.
+echo "eco: results of $(basename "$best"), score $best_score ns"
 for suffix in .odb .def .v .spef _slow.spef _fast.spef; do
-    cp "$input$suffix" "$build/eco$suffix"
+    cp "$best$suffix" "$build/eco$suffix"
 done
-cp "$build/reports/$(basename "$input").txt" "$build/reports/eco.txt"
+cp "$build/reports/$(basename "$best").txt" "$build/reports/eco.txt"

@@ -115,3 +115,15 @@ The project's clock-skew script passes on that database: 12 of 12 macros 0.537 t
 at the slow corner, register skew 1.051 ns slow and 0.545 ns fast. Sign-off was not run on it. The
 704 capacitance misses are the macro outputs, whose views in the platform carry a limit that no
 load meets; sign-off reads the kit's views and passes them.
+
+Choice of round
+---------------
+
+The loop took the last round's files even after a round that had gained nothing, so a worse
+round could become the ECO's result. Each round is now scored by the sum of the negative figures
+on its routed line (setup and hold of the four scenes; -1.078 ns for the session above), with
+fewer antenna nets deciding between equal scores. The loop stops after a round that does not
+beat the best by 5 ps, or that touched no net, and the best round becomes ``eco.*``. The choice was
+run with a stand-in for the session that writes given report lines: of three rounds scored -1.078,
+-0.610 and -1.010 ns it took the second, and a report without a routed line stopped the loop with
+an error.
