@@ -183,6 +183,7 @@ model:
 
 formal:
 	sby -f --prefix $(BUILD_DIR)/formal/xbar_latency formal/xbar_latency.sby
+	sby -f --prefix $(BUILD_DIR)/formal/combiner_response formal/combiner_response.sby
 
 clean:
 	rm -rf $(BUILD_DIR)

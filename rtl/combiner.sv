@@ -230,9 +230,12 @@ module combiner #(
   logic                     entries_free;
   logic [63:0]              entry_sum;
   logic [3:0][1:0]  tags;
+  logic [3:0][1:0]  tags_next;
   logic [1:0]       tag_write;
   logic [1:0]       tag_read;
-  logic [1:0]       response_tag;
+  logic [1:0]       tag_read_next;
+  logic [3:0]       response_hit;
+  logic [63:0]      response_entry;
 
   // ir request
   logic        ir_valid;
@@ -789,7 +792,7 @@ module combiner #(
         slot_valid  <= 1'b0;
         slot_number <= value_index[8:4];
         fetch_busy  <= 1'b1;
-      end else if (xbar_rsp_valid && response_tag == TAG_SLOT) begin
+      end else if (xbar_rsp_valid && response_hit[TAG_SLOT]) begin
         slot_valid <= 1'b1;
         fetch_busy <= 1'b0;
       end
@@ -797,7 +800,7 @@ module combiner #(
   end
 
   always_ff @(posedge clk) begin
-    if (xbar_rsp_valid && response_tag == TAG_SLOT) begin
+    if (xbar_rsp_valid && response_hit[TAG_SLOT]) begin
       slot_word <= xbar_rsp_data;
     end
   end
@@ -836,9 +839,18 @@ module combiner #(
 
   // saturating add of a returned word
   always_comb begin
+    response_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (response_hit[e + 1]) begin
+        response_entry = response_entry | entry_data[e];
+      end
+    end
+  end
+
+  always_comb begin
     logic [4:0] total;
     for (int k = 0; k < 16; k++) begin
-      total = {xbar_rsp_data[4 * k + 3], xbar_rsp_data[4 * k +: 4]} + {entry_data[response_tag - 2'd1][4 * k + 3], entry_data[response_tag - 2'd1][4 * k +: 4]};
+      total = {xbar_rsp_data[4 * k + 3], xbar_rsp_data[4 * k +: 4]} + {response_entry[4 * k + 3], response_entry[4 * k +: 4]};
       if ($signed(total) > 5'sd7) begin
         entry_sum[4 * k +: 4] = 4'd7;
       end else if ($signed(total) < -5'sd7) begin
@@ -860,7 +872,7 @@ module combiner #(
           entry_state[e] <= ENTRY_READ;
         end else if (read_take[e]) begin
           entry_state[e] <= ENTRY_WAIT;
-        end else if (xbar_rsp_valid && response_tag == e[1:0] + 2'd1) begin
+        end else if (xbar_rsp_valid && response_hit[e + 1]) begin
           entry_state[e] <= ENTRY_WRITE;
         end else if (write_take[e]) begin
           entry_state[e] <= ENTRY_FREE;
@@ -898,7 +910,7 @@ module combiner #(
             entry_data[e][4 * k +: 4] <= gather_value;
           end
         end
-      end else if (xbar_rsp_valid && response_tag == e[1:0] + 2'd1) begin
+      end else if (xbar_rsp_valid && response_hit[e + 1]) begin
         entry_data[e] <= entry_sum;
       end
     end
@@ -962,26 +974,52 @@ module combiner #(
   end
 
   // response order
-  assign response_tag = tags[tag_read];
+  // The head of the tag queue is kept decoded in a register of its own. Read through the tag
+  // select and its decode, it drove the 64-bit entry select too late on routed wires.
+  always_comb begin
+    tags_next = tags;
+    if (ir_read) begin
+      tags_next[tag_write] = ir_tag;
+    end
+  end
+
+  assign tag_read_next = xbar_rsp_valid ? tag_read + 2'd1 : tag_read;
 
   always_ff @(posedge clk) begin
-    if (ir_read) begin
-      tags[tag_write] <= ir_tag;
-    end
+    tags <= tags_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_write <= '0;
-      tag_read  <= '0;
+      tag_write    <= '0;
+      tag_read     <= '0;
+      response_hit <= '0;
     end else begin
       if (ir_read) begin
         tag_write <= tag_write + 2'd1;
       end
-      if (xbar_rsp_valid) begin
-        tag_read <= tag_read + 2'd1;
-      end
+      tag_read     <= tag_read_next;
+      response_hit <= 4'b1 << tags_next[tag_read_next];
     end
   end
+
+`ifdef FORMAL
+  logic formal_started = 1'b0;
+  logic formal_reset_seen = 1'b0;
+
+  always_comb begin
+    if (!formal_started) begin
+      assume (!rst_n);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    formal_started    <= 1'b1;
+    formal_reset_seen <= formal_started && rst_n;
+    if (formal_reset_seen && rst_n) begin
+      assert (response_hit == 4'b1 << tags[tag_read]);
+    end
+  end
+`endif
 
 endmodule
