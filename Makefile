@@ -184,6 +184,7 @@ model:
 formal:
 	sby -f --prefix $(BUILD_DIR)/formal/xbar_latency formal/xbar_latency.sby
 	sby -f --prefix $(BUILD_DIR)/formal/combiner_response formal/combiner_response.sby
+	yosys -q -l $(BUILD_DIR)/formal/scheduler_equiv.log formal/scheduler_equiv.ys
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -68,6 +68,13 @@ module scheduler #(
   logic [SLOTS-1:0]       queued_next;
   logic [SLOTS-1:0]       ir_pending_next;
   logic [SLOTS-1:0]       out_pending_next;
+  logic [SLOTS-1:0]       released;
+  logic [SLOTS-1:0]       kept;
+  logic [SLOTS-1:0]       kept_taken;
+  logic                   kept_found;
+  logic [5:0]             kept_first;
+  logic                   taken_found;
+  logic [5:0]             taken_first;
   logic                   free_found;
   logic [5:0]             free_first;
   logic [5:0]             free_total;
@@ -147,10 +154,12 @@ module scheduler #(
     for (int s = 0; s < SLOTS; s++) begin
       ir_pending_next[s]  = (ir_pending[s] || (writeback_any && writeback_slot == 6'(s))) && !(ir_done_valid && ir_done_slot == 6'(s));
       out_pending_next[s] = (out_pending[s] || (writeback_any && writeback_slot == 6'(s))) && !(out_done_valid && out_done_slot == 6'(s));
-      in_use_next[s]      = (in_use[s] || (slot_take && slot_free_id == 6'(s)))
-                            && !(slot_return && return_slot == 6'(s))
-                            && !(drop_valid && action_slot == 6'(s))
-                            && !((ir_pending[s] || out_pending[s]) && !ir_pending_next[s] && !out_pending_next[s]);
+      released[s]         = (slot_return && return_slot == 6'(s))
+                            || (drop_valid && action_slot == 6'(s))
+                            || ((ir_pending[s] || out_pending[s]) && !ir_pending_next[s] && !out_pending_next[s]);
+      kept[s]             = in_use[s] && !released[s];
+      kept_taken[s]       = (in_use[s] || slot_free_id == 6'(s)) && !released[s];
+      in_use_next[s]      = slot_take ? kept_taken[s] : kept[s];
       queued_next[s]      = (queued[s] || (burst_queued && queued_slot == 6'(s))) && !(remove && action_slot == 6'(s));
     end
   end
@@ -170,16 +179,29 @@ module scheduler #(
   end
 
   // free list: lowest free slot, and the counts for the status register
-  always_comb begin
-    free_found = 1'b0;
-    free_first = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!in_use_next[s]) begin
-        free_found = 1'b1;
-        free_first = 6'(s);
-      end
+  // A priority loop maps to a ripple chain through all 36 slots, so the lowest free slot is found by
+  // a prefix OR in doubling spans. slot_take arrives late from the intake's header decode, so the
+  // search runs on the next slot states both without and with the take, and slot_take only selects.
+  function automatic logic [6:0] lowest_free(input logic [SLOTS-1:0] busy);
+    logic [SLOTS-1:0] free_below;
+    logic [SLOTS-1:0] free_lowest;
+    logic [5:0]       first;
+    free_below = ~busy;
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      free_below = free_below | (free_below << span);
     end
-  end
+    free_lowest = ~busy & ~(free_below << 1);
+    first = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      first = first | ({6{free_lowest[s]}} & 6'(s));
+    end
+    return {free_below[SLOTS-1], first};
+  endfunction
+
+  assign {kept_found, kept_first}   = lowest_free(kept);
+  assign {taken_found, taken_first} = lowest_free(kept_taken);
+  assign free_found = slot_take ? taken_found : kept_found;
+  assign free_first = slot_take ? taken_first : kept_first;
 
   always_comb begin
     free_total = '0;
