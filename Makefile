@@ -83,7 +83,7 @@ check_floorplan: place
 BACK_END := flow/common.tcl flow/report.tcl $(SDC)
 
 cts: place
-	$(call stage,cts,$(BUILD_DIR)/place.odb $(BACK_END) flow/cts.tcl,$(BUILD_DIR)/cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$(BUILD_DIR)/place.odb $(BACK_END) flow/cts.tcl flow/macro_clocks.tcl,$(BUILD_DIR)/cts.odb,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD_DIR)/reports/cts.txt
 
 # Global routing with its repair, and detailed routing, are separate stages,

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/report.tcl
+source flow/macro_clocks.tcl
 
 read_design $build_dir/place.odb
 read_flow_constraints
@@ -717,19 +718,6 @@ set target [expr {[mean_clock_arrival clk_core slow] - $early_target}]
 # led by only 0.45 to 0.48 ns with all of them. One stage always stays, for
 # the sizing below to trim: engine 1's path memory lost its last one and
 # went from behind the target to 0.726 ns ahead (run R19's placement).
-proc remove_stage {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach pin [$output getITerms] {
-        if {[$pin isInputSignal]} {
-            $pin disconnect
-            $pin connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
 estimate_parasitics -placement
 set trimmed {}
 foreach branch $branches {

@@ -212,6 +212,40 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_en]
 
+# setup repair
+# Every rebuffer cell that drives only the next one is removed after each
+# repair. On paths that it could not close, repair_timing strung such chains
+# (482 links on run R21, 71 of them and 8.65 ns on its worst path), and each
+# legalization spread them further, from -1.94 ns after the first repair to
+# -4.53 ns after the third.
+proc repair_setup {} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+    set links {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {![$pin isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match rebuffer* [[$other getInst] getName]]} {
+                    lappend links [$inst getName]
+                }
+            }
+        }
+    }
+
+    # remove_buffers without names removes every buffer
+    if {[llength $links]} {
+        remove_buffers {*}$links
+    }
+    puts "place: [llength $links] chained repair buffers removed"
+}
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design_scan_free
@@ -221,22 +255,19 @@ repair_design_scan_free
 # gained 1.3 ns in the last of them, so ten are allowed. The margin here and
 # at the clock tree (0.3 ns) and global route (0.2 ns) covers what the fitted
 # estimates still read better than the routed extraction on run R16.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+repair_setup
 detailed_placement
 
 # the same repair again at the flow's slew limit
 set_flow_slew_limit
 estimate_parasitics -placement
 repair_design_scan_free
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+repair_setup
 detailed_placement
 
 # Legalization moves the repaired cells, which cost 0.49 ns on the frozen
 # RTL, so setup is repaired once more on the legal placement.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+repair_setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
