@@ -660,14 +660,23 @@ Records of the runs that decided something follow the table.
      - -
      - 1,733,031
    * - Run R22, run R20's flow with the scan enable buffered at placement
-     - cb8152d (8 threads)
-     - clock tree (placement -0.519 ns, one endpoint); global route running
-     - -0.110
-     - -0.110
-     - 0.041
+     - cb8152d, 5ac7328 from the ECO (8 threads)
+     - final (placement -0.519 ns, clock tree -0.110 ns, global route -0.241 ns); 24 antenna nets; ECO running
+     - -0.149
+     - -0.295
+     - -0.103
+     - 0
+     - 0 router violations
+     - 1,921,460
+   * - Run R23, repair chains removed at placement, scheduler and combiner paths changed in the RTL
+     - b49c441 (8 threads)
+     - started
      - -
      - -
-     - 1,902,981
+     - -
+     - -
+     - -
+     - -
 
 .. toctree::
    :maxdepth: 1
@@ -699,3 +708,4 @@ Records of the runs that decided something follow the table.
    r25_timing_as_signed_off
    r26_macro_clock_trim
    r27_eco_both_modes
+   r28_repair_chains

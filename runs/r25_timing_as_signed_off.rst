@@ -118,14 +118,12 @@ the crossbar. Placement ended far behind run R20's:
      - -790.9
      - queue banks' ``A_MEN`` and ``A_ADDR`` inputs
 
-Global placement of run R20 ran no routability iteration at all. Run R21's crossed the
-router-estimate check with 433 of overflow on 1,825 tiles (2.14%) and went through 22 rounds of
-inflating cells and reverting to its snapshot (GPL-0087), each 400 to 600 iterations, which
-packed the hub and cost the timing. The change was reverted (fa09fe0), and run R20 went on at the
-frozen RTL. A placement that swings
-by 4 ns on a change of one unit's 100 gates is a weakness of the flow, not of the change: the
-search returns once global placement converges on such a change. The placement pictures of both
-runs were compared by eye only.
+Global placement of run R20 went through 8 rounds of inflating cells and reverting to its snapshot
+(GPL-0087). Run R21's crossed the router-estimate check with 433 of overflow on 1,825 tiles
+(2.14%) and went through 23 such rounds. The change was reverted (fa09fe0), and run R20 went on at
+the frozen RTL. The placement pictures of both runs were compared by eye only. The cause of the
+4 ns was found later in the setup repair, not in global placement (record Repair chains at
+placement and two RTL paths).
 
 Layout checks of run R19b's ECO round
 -------------------------------------

@@ -18,9 +18,11 @@ the integration notes and the design review table. Run records are in [runs/](ru
 
 ## Status
 
-The block is not signed off. The RTL is frozen at commit 204a6f1 (one change to the scheduler's
-free-slot search was tried in run R21 and withdrawn, record Timing as signed off), and the outline
-is fixed at 4,218.24 by 1,054.62 um (4.449 mm2). No release is tagged, since no `make signoff`
+The block is not signed off. The RTL was frozen at commit 204a6f1. Two units have changed since,
+each at a setup path that sign-off reported and each with a proof in `make formal`: the
+scheduler's free-slot search (commit cd17fdc) and the combiner's response tag (commit c342867),
+record Repair chains at placement and two RTL paths. The outline is fixed at 4,218.24 by
+1,054.62 um (4.449 mm2). No release is tagged, since no `make signoff`
 from a clean checkout has yet reached the end of the flow with the current scripts.
 
 The last complete `make signoff` is run R16's (commit dc6584b): SIGNOFF FAIL with 22 checks
@@ -55,23 +57,27 @@ endpoints after its repairs. It was stopped in global route's antenna repair, wh
 floorplan and power grid stamps matched, reached placement at -0.519 ns and the clock tree at
 -0.110 ns, one failing endpoint each, hold +0.103 ns slow and +0.041 ns fast, all 12 macros 0.543
 to 0.660 ns early, and the register port's test clock 0.14 ns ahead of the registers' mean. Its
-global route was running when these figures were written.
+global route ended at -0.241 ns with no overflow, its detailed route with no violations after its antenna round and 24 antenna nets left, and its final stage at -0.149 ns (TNS -0.295 ns) on extracted wires,
+hold -0.103 ns at the fast corner. Its ECO was running when these figures were written.
 
-The one remaining setup path of runs R20 and R22 before the detailed route is the scheduler's free-slot
-register behind a ripple chain of 32 gates (`u_scheduler.slot_free_id[0]`); on routed wires the
-combiner's entry data behind `tag_read` joins it.
+The remaining setup path of runs R20 and R22 was the scheduler's free-slot register behind a
+ripple chain of 32 gates (`u_scheduler.slot_free_id[0]`), and on routed wires the combiner's
+entry data behind `tag_read` joined it. A first change to the search (run R21) placed 4 ns worse.
+The cause was the placement's setup repair, which strung chains of buffers on paths it could not
+close, and placement now removes them. Both paths are changed in the RTL, and run R23, a
+`make signoff` of commit b49c441 from a clean checkout, carries all of it.
 
 | item | state |
 |---|---|
 | specification, interface, engine and combining chapters, integration notes, design review | written |
 | reference model and generated vectors | bit-exact with the RTL on every bench run |
-| RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1 |
+| RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1, then the scheduler's free-slot search and the combiner's response tag changed for setup (commits cd17fdc, c342867), each proved equal in function |
 | bench, mutants, coverage | pass in sign-off (runs R16, R17) and in CI |
 | read-latency proof of the crossbar | passes (k-induction) |
 | floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement -0.519 ns, one failing endpoint, on calibrated estimates with `scan_en` at 0 and its net buffered (run R22) |
 | clock tree | setup -0.110 ns (one endpoint), hold +0.103 ns slow and +0.041 ns fast, 12 of 12 macros 0.543 to 0.660 ns early, the register port's test clock 0.14 ns ahead of the registers' mean (run R22) |
-| global routing | overflow 0 after repair, setup -1.120 ns timed with `scan_en` free, 1 antenna net (run R19b); -0.155 ns on three endpoints with `scan_en` at 0 before run R20 was stopped |
-| detailed routing, final stage, GDS | run R19b: 0 router violations in 15 passes, 25 antenna nets after one round, final setup -0.460 ns (8 endpoints) in sign-off's functional view and -0.751 ns with `scan_en` free, hold -0.149 ns fast, on extracted wires (run R18: 0 in 9 passes, 21 antenna nets) |
+| global routing | overflow 0 after repair, setup -0.241 ns (TNS -0.470 ns), 2 antenna nets (run R22) |
+| detailed routing, final stage, GDS | run R22: 0 router violations, 24 antenna nets after one antenna round, final setup -0.149 ns (TNS -0.295 ns) and hold -0.103 ns fast on extracted wires; run R19b: 0 router violations in 15 passes, 25 antenna nets after one round, final setup -0.460 ns (8 endpoints) in sign-off's functional view and -0.751 ns with `scan_en` free, hold -0.149 ns fast, on extracted wires (run R18: 0 in 9 passes, 21 antenna nets) |
 | ECO | loop of sessions that each trim the macro clocks and repair both modes in one timer; one session of commit 954fecc on run R19b's final database: func setup -0.435 ns (TNS -0.69 ns), func hold met, test-mode hold -0.111 ns at scan inputs into the register port, 0 router violations, 3 antenna nets (record ECO repair of both modes in one session) |
 | sign-off of the routed database | run R19b's first ECO round, by hand, in part: routing, LVS and DRC clean; see `signoff/pending` |
 | hand-off views | built from run R16b's ECO database and read back by OpenROAD, OpenSTA and KLayout; the Liberty models match the block's timing without on-chip variation to within 7 ps (record Hand-off views of run R16b) |
@@ -89,7 +95,7 @@ runs).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 117 MHz (8.547 ns) | slow-corner setup in sign-off -0.454 ns func and -0.383 ns mbist after run R19b's first ECO round (903e597, by hand, 13 and 10 endpoints); -0.442 ns (2 endpoints) after one session of both modes on the same database (f3cbbae); on calibrated estimates with `scan_en` at 0, -0.519 ns after placement and -0.110 ns after the clock tree, one endpoint each (run R22, cb8152d) | runs, sign-off |
+| clock | 117 MHz (8.547 ns) | slow-corner setup in sign-off -0.454 ns func and -0.383 ns mbist after run R19b's first ECO round (903e597, by hand, 13 and 10 endpoints); -0.442 ns (2 endpoints) after one session of both modes on the same database (f3cbbae); on calibrated estimates with `scan_en` at 0, -0.519 ns after placement and -0.110 ns after the clock tree, one endpoint each, and -0.149 ns (TNS -0.295 ns) at the final stage on extracted wires (run R22, cb8152d) | runs, sign-off |
 | hold | met at slow and fast | every hold item of every mode met in sign-off after run R19b's first ECO round (worst 0.050 ns, fast); the one-session ECO on the same database left -0.112 ns at three scan inputs into the register port, whose late test clock the clock tree of commit 20950fb removes | sign-off |
 | cycles per 8PSK burst | at most 5,400 | 4,327 | bench, workload |
 | bursts of the measured frame finished in time | at least 256 | 256 | bench, workload |
@@ -117,7 +123,7 @@ Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 with NumPy, the IHP SG1
 | command | what it does |
 |---|---|
 | `make test` | lint of the RTL, and the reference model regenerates every committed vector unchanged |
-| `make formal` | the proof that a bank read without contention returns in three cycles |
+| `make formal` | the proof that a bank read without contention returns in three cycles, the combiner's response tag register proved equal to the decoded head of its tag queue, and the scheduler proved equal to its frozen form |
 | `make check_faults` | each of the project's own checks run on its bad input, where it must fail |
 | `make synth`, `floorplan`, `pdn`, `place`, `groute` | the flow through placement and one global route |
 | `make cts`, `route_global`, `route`, `final`, `gds`, `eco`, `views` | clock tree, global and detailed routing, GDS, the ECO loop and hand-off views from the ECO's database |
