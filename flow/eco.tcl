@@ -217,21 +217,29 @@ global_route -end_incremental
 
 # A session that touched no net keeps its input's wires, and needs no route.
 set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 1}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 set route_args [list -output_drc $build_dir/reports/${stage}_drc.rpt -verbose 1 -droute_end_iter $iterations]
 set violations 0
 if {[llength $touched]} {
     set violations [detailed_route_counted {*}$route_args]
 }
 
-# Long rerouted nets can break the antenna rules again.
+# Long rerouted nets can break the antenna rules again, and rounds go on
+# while they reduce the count.
 set round 0
-while {[llength $touched] && $round < $antenna_rounds && [check_antennas] > 0} {
+set antennas [expr {[llength $touched] ? [check_antennas] : 0}]
+while {$round < $antenna_rounds && $antennas > 0} {
     hold_macro_outputs 0
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     hold_macro_outputs 1
     set violations [detailed_route_counted {*}$route_args]
     incr round
+    set previous $antennas
+    set antennas [check_antennas]
+    puts "$stage: antenna round $round, $previous nets before and $antennas after"
+    if {$antennas >= $previous} {
+        break
+    }
 }
 
 # fill

@@ -27,14 +27,17 @@ check_placement -verbose
 # number of search and repair passes, and the rounds of antenna repair, can
 # be lowered for a trial route.
 set iterations [expr {[info exists ::env(DROUTE_ITERATIONS)] ? $::env(DROUTE_ITERATIONS) : 64}]
-set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 1}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 set route_args [list -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter $iterations]
 set violations [detailed_route_counted {*}$route_args]
 
 # A diode needs room, so the fill makes way for each round of antenna repair
-# and goes back before the nets are routed again.
+# and goes back before the nets are routed again. Each reroute breaks the
+# rule on some other long nets (run R22: 127 nets, then 24 after one round),
+# so rounds go on while they reduce the count.
 set round 0
-while {$round < $antenna_rounds && [check_antennas] > 0} {
+set antennas [check_antennas]
+while {$round < $antenna_rounds && $antennas > 0} {
     remove_fillers
     hold_macro_outputs 0
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -43,6 +46,12 @@ while {$round < $antenna_rounds && [check_antennas] > 0} {
     global_connect
     set violations [detailed_route_counted {*}$route_args]
     incr round
+    set previous $antennas
+    set antennas [check_antennas]
+    puts "route: antenna round $round, $previous nets before and $antennas after"
+    if {$antennas >= $previous} {
+        break
+    }
 }
 
 # record

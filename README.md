@@ -137,7 +137,8 @@ checks' fault cases, `signoff run --only lock,design,bench,mutants,coverage`, th
 placement with its constraint checks, `signoff run --early` on the placed database, and the
 floorplan check. `THREADS` sets the thread count of every stage (default 8), and runs repeat
 exactly at a fixed count. The flow's defaults are the settings of a release run: the detailed
-router's 64 passes, one antenna round after each route, and up to three ECO rounds
+router's 64 passes, up to three antenna rounds after each route (they stop at a round that does not
+reduce the count), and up to three ECO rounds
 (`ECO_ROUNDS`). `DROUTE_ITERATIONS`, `ANTENNA_ROUNDS` and `ECO_ROUNDS` can lower them for a trial,
 whose results are then not of record, and `SIGNOFF_FLAGS` passes flags such as `--record` to
 sign-off. `make signoff` runs sign-off and the project's checks side by side, with their logs in
