@@ -45,6 +45,9 @@ module eqp_tb;
   localparam logic [7:0] OP_TAP_PAUSED = 8'h1D;
   localparam logic [7:0] OP_END = 8'hFF;
 
+  localparam logic [15:0] ADDRESS_MAX_CYCLES_8PSK = 16'h0020;
+  localparam logic [15:0] ADDRESS_MAX_CYCLES_GMSK = 16'h0024;
+
   // clocks and port signals
   string test;
   real core_period = 8.547;
@@ -266,6 +269,9 @@ module eqp_tb;
   bit tolerate_drops = 1'b0;
   bit output_reset_reported = 1'b0;
 
+  // longest time from a burst's last beat to its record, by modulation, which bounds MAX_CYCLES
+  longint longest_wait [2] = '{0, 0};
+
   // expected state of the drop sequence
   bit drop_phase = 1'b0;
   logic [31:0] drop_descriptor [16];
@@ -421,6 +427,8 @@ module eqp_tb;
       int header;
       header = int'(expected[offset + 1]);
       deadline = accepted_at[header] + longint'(beats[header][51:32]);
+      if (received_cycle - accepted_at[header + 53] > longest_wait[status[13]])
+        longest_wait[status[13]] = received_cycle - accepted_at[header + 53];
       if (status[14] && received_cycle <= deadline)
         fail($sformatf("burst record %0d is marked late but arrived at cycle %0d, before its deadline %0d", found, received_cycle, deadline));
       if (status[14])
@@ -991,6 +999,8 @@ module eqp_tb;
           register_read(b[15:0], value);
           stored[a[3:0]] = value;
           $display("register %h reads %h (%0d)", b[15:0], value, value);
+          if (b[15:0] == ADDRESS_MAX_CYCLES_8PSK || b[15:0] == ADDRESS_MAX_CYCLES_GMSK)
+            check_max_cycles(b[15:0] == ADDRESS_MAX_CYCLES_8PSK, value);
         end
         OP_READ_RESET: begin
           logic [31:0] wanted;
@@ -1178,6 +1188,18 @@ module eqp_tb;
     $display("FIGURE missed_deadlines %0d", missed);
     $display("FIGURE frame_bursts %0d", measured_on_time);
   endtask
+
+  // dispatch comes after a burst's last beat and write-back before its record, so no burst can take
+  // longer than the longest wait seen at the ports
+  function automatic void check_max_cycles(bit psk, logic [31:0] value);
+    string name;
+    name = psk ? "MAX_CYCLES_8PSK" : "MAX_CYCLES_GMSK";
+    if (longest_wait[psk] == 0)
+      return;
+    if (value == 0 || longint'(value) > longest_wait[psk])
+      fail($sformatf("%s reads %0d, and the longest time from a burst's last beat to its record was %0d cycles",
+                     name, value, longest_wait[psk]));
+  endfunction
 
   task automatic finish_case();
     int missing;
