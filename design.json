@@ -71,6 +71,7 @@
   "bench": {
     "top": "eqp_tb",
     "files": [
+      "tb/memory_faults.sv",
       "tb/eqp_tb.sv"
     ],
     "inc": [],
@@ -82,6 +83,7 @@
       "+test=workload",
       "+test=power_virus",
       "+test=mbist",
+      "+test=mbist_fault",
       "+test=ir_combine",
       "+test=errors",
       "+test=reset_core",

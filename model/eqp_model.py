@@ -40,6 +40,19 @@ def header(carrier, timeslot, tsc, position, deadline, sync=SYNC, reserved=0):
             | sync << 56 | reserved)
 
 
+# macros in MBIST_STATUS order: Q0 to Q3, C0 to C3, P0 to P2, OB, with their word counts
+MACRO_WORDS = (512,) * 8 + (64,) * 3 + (256,)
+MACRO_BITS = (64,) * 11 + (32,)
+
+
+def mbist_status(faulty=()):
+    """MBIST_STATUS after a completed run, for the macros that hold a faulty bit."""
+    fails = 0
+    for macro in faulty:
+        fails |= 1 << macro
+    return 1 | int(fails == 0) << 1 | fails << 2
+
+
 def descriptor(carrier, timeslot, mcs, schemes=(0, 0), contexts=(0, 0), new=(1, 1), armed=1):
     return (armed | carrier << 1 | timeslot << 6 | mcs << 9 | schemes[0] << 13 | schemes[1] << 15
             | contexts[0] << 17 | contexts[1] << 21 | new[0] << 25 | new[1] << 26)

@@ -40,6 +40,7 @@ POWER = 0x1A
 READ_RESET = 0x1B
 REG_CLOCK = 0x1C
 TAP_PAUSED = 0x1D
+STUCK_BIT = 0x1E
 END = 0xFF
 
 # record flags, as read by the bench
@@ -361,6 +362,38 @@ def mbist():
     case.wait_all()
     case.check_registers()
     case.read(DESC)
+    case.end()
+    return case
+
+
+# memory BIST with a stuck bit in some of the macros
+
+def mbist_fault():
+    case = Case("mbist_fault", 12)
+    case.step(LIMIT, b=100_000)
+    case.step(TAP_RESET)
+    case.step(TEST_MODE, b=1)
+
+    # one macro of each kind stuck at 1 and one at 0, each at a word and bit of its own, and the
+    # macros between them left whole
+    faulty = {0: 1, 5: 0, 9: 1, 10: 0, 11: 1}
+    for macro, level in faulty.items():
+        word = int(case.rng.integers(0, eqp_model.MACRO_WORDS[macro]))
+        position = int(case.rng.integers(0, eqp_model.MACRO_BITS[macro]))
+        case.step(STUCK_BIT, a=macro, b=word, c=position, d=level)
+
+    case.tap_ir(IR_START)
+    case.tap_dr(1, 1, 0)
+    case.tap_ir(IR_STATUS)
+    case.step(TAP_POLL, a=400 << 8 | 14, c=1, d=1)
+    status = eqp_model.mbist_status(faulty)
+    case.tap_dr(14, 0, status)
+
+    # the TAP keeps the result through the core reset that must follow a run
+    case.step(TEST_MODE, b=0)
+    case.model.reset()
+    case.tap_dr(14, 0, status)
+    case.read(ID)
     case.end()
     return case
 
@@ -774,8 +807,8 @@ def registers():
     return case
 
 
-CASES = {function.__name__: function for function in (workload, power_virus, mbist, ir_combine, errors, reset_core,
-                                                       reset_reg, jtag, gmsk, backpressure, registers)}
+CASES = {function.__name__: function for function in (workload, power_virus, mbist, mbist_fault, ir_combine, errors,
+                                                       reset_core, reset_reg, jtag, gmsk, backpressure, registers)}
 
 
 def main(names):

@@ -24,12 +24,15 @@ sdc = ["constraints/mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tests/models/sram_fault_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = "tests/models/sram_fault_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tests/models/sram_fault_models.sv"
 
 # stream ports while the chains shift, as in the functional mode
 [[timing.port]]

@@ -43,6 +43,7 @@ module eqp_tb;
   localparam logic [7:0] OP_READ_RESET = 8'h1B;
   localparam logic [7:0] OP_REG_CLOCK = 8'h1C;
   localparam logic [7:0] OP_TAP_PAUSED = 8'h1D;
+  localparam logic [7:0] OP_STUCK_BIT = 8'h1E;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam logic [15:0] ADDRESS_MAX_CYCLES_8PSK = 16'h0020;
@@ -1001,6 +1002,12 @@ module eqp_tb;
           $display("register %h reads %h (%0d)", b[15:0], value, value);
           if (b[15:0] == ADDRESS_MAX_CYCLES_8PSK || b[15:0] == ADDRESS_MAX_CYCLES_GMSK)
             check_max_cycles(b[15:0] == ADDRESS_MAX_CYCLES_8PSK, value);
+        end
+        OP_STUCK_BIT: begin
+          memory_faults::planted[a[3:0]] = 1'b1;
+          memory_faults::word[a[3:0]] = b;
+          memory_faults::position[a[3:0]] = c;
+          memory_faults::level[a[3:0]] = d[0];
         end
         OP_READ_RESET: begin
           logic [31:0] wanted;
