@@ -132,6 +132,14 @@ est::set_parasitics_src placement
 # Slew and capacitance first, since nets that the router detoured round
 # congestion can carry several times their placed load.
 repair_design
+
+# repair_design works in the command scene's mode alone, and the functional
+# mode holds scan_en at 0, which leaves the scan-enable nets without a slew.
+# Run R22's sign-off found 71 pins over the limit on them (3.36 ns against
+# 2.51 ns at a clock gate's scan enable), so the test mode repairs again.
+sta::set_cmd_scene test_slow
+repair_design
+sta::set_cmd_scene slow
 # Setup repair is bounded in passes, so that a layout far from closure
 # still reaches sign-off with what a few passes gain.
 repair_timing -setup -setup_margin 0.02 -max_passes 5
