@@ -709,3 +709,4 @@ Records of the runs that decided something follow the table.
    r26_macro_clock_trim
    r27_eco_both_modes
    r28_repair_chains
+   r29_routed_runs
