@@ -661,22 +661,23 @@ Records of the runs that decided something follow the table.
      - 1,733,031
    * - Run R22, run R20's flow with the scan enable buffered at placement
      - cb8152d, 5ac7328 from the ECO (8 threads)
-     - final (placement -0.519 ns, clock tree -0.110 ns, global route -0.241 ns); 24 antenna nets; ECO running
-     - -0.149
-     - -0.295
-     - -0.103
+     - sign-off of ECO round 3: SIGNOFF FAIL, 25 checks passing (slack and clocks on stale pending rows only; antenna 1 net, 71 slew pins open)
+     - 0.005
+     - 0
+     - 0.050
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 1,932,445
+   * - Run R23, repair chains removed at placement, scheduler and combiner paths changed in the RTL
+     - b49c441, f24080a from the route, 1472f27 from the ECO (8 threads)
+     - final (placement +0.308 ns, clock tree +0.260 ns, global route +0.019 ns); 0 antenna nets; ECO running
+     - -0.052
+     - -0.052
+     - -0.109
      - 0
      - 0 router violations
-     - 1,921,460
-   * - Run R23, repair chains removed at placement, scheduler and combiner paths changed in the RTL
-     - b49c441 (8 threads)
-     - started
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 1,914,392
+
 
 .. toctree::
    :maxdepth: 1

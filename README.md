@@ -10,7 +10,8 @@ about 72,000 standard cells (108,000 after the clock tree and repairs), implemen
 
 ![routed layout](runs/route.png)
 
-The picture is the routed layout of run R19b at its final stage (commit 903e597): engine 0, the hub
+The picture is the routed layout of run R23 at its final stage (commit b49c441's flow), drawn by the
+final stage's script: engine 0, the hub
 with its pin channels, and engines 1 and 2 from west to east, with the queue banks along the north
 edge and the combining banks along the south edge. The specification is in
 [doc/](doc/index.rst): the block and its plan, the interface, the engine and combining chapters,
@@ -18,101 +19,85 @@ the integration notes and the design review table. Run records are in [runs/](ru
 
 ## Status
 
-The block is not signed off. The RTL was frozen at commit 204a6f1. Two units have changed since,
-each at a setup path that sign-off reported and each with a proof in `make formal`: the
-scheduler's free-slot search (commit cd17fdc) and the combiner's response tag (commit c342867),
-record Repair chains at placement and two RTL paths. The outline is fixed at 4,218.24 by
-1,054.62 um (4.449 mm2). No release is tagged, since no `make signoff`
-from a clean checkout has yet reached the end of the flow with the current scripts.
+The block is not signed off, and no release is tagged. The RTL was frozen at commit 204a6f1. Two
+units have changed since, each at a setup path that sign-off reported and each with a proof in
+`make formal`: the scheduler's free-slot search (commit cd17fdc) and the combiner's response tag
+(commit c342867), record Repair chains at placement and two RTL paths. The outline is fixed at
+4,218.24 by 1,054.62 um (4.449 mm2).
 
-The last complete `make signoff` is run R16's (commit dc6584b): SIGNOFF FAIL with 22 checks
-passing, the figures of `runs/signoff.csv`. The latest sign-off is of run R19b's first ECO round
-(commit 903e597), by hand, with sign-off's slack, electrical, clocks and layout checks: routing,
-LVS and DRC clean, placement, grid, parasitics, corners, constraints and exceptions passing, one
-antenna net, functional setup -0.454 ns and mbist setup -0.383 ns, every hold item met, five slew
-pins at two macros, 22 ports without a buffer, and the register port's test clock 0.608 ns late
-(record Timing as signed off). `signoff/pending` carries these figures.
+The latest complete `make signoff` is run R22's, on the frozen RTL (flow of commit cb8152d through
+the final stage, ECO loop of commit 5ac7328): SIGNOFF FAIL with 25 checks passing, record Runs
+R22 and R23 on routed wires. Setup and hold pass in every mode at every corner (worst setup
++0.005 ns, worst hold +0.050 ns), the port skews pass, DRC and LVS are clean, and every project
+check passes. Slack and clocks failed only on pending rows that nothing failed under any more,
+and those rows are now dropped. Three items stay open under `signoff/pending`:
 
-The scripts have changed at each cause that this sign-off showed:
+- antenna: one net, `net23033` on Metal3 at a bank 6 scan enable (ratio 399.26 against 200),
+- electrical: 71 slow-corner pins over the slew limit on scan-enable nets (worst 3.361 ns against
+  2.507 ns) and three macro data pins at the typical and fast corners,
+- record: `runs/signoff.csv` still holds run R16's figures.
 
-- The flow times the functional mode as sign-off does, with `scan_en` at 0. With it free, 126 of
-  134 failing endpoints of run R19b's final database were enable paths that no mode signs off,
-  and they took the repairs' passes.
-- Placement buffers every switching port, and holds the tie cells of macro inputs at their pins.
-- The register port's test clock leaves the balanced leaf of its tap for a delay chain of its own,
-  sized with `test_mode` set.
-- Each ECO session repairs the functional and test modes in one timer, so that a test-mode hold
-  cell cannot break functional setup, and estimates the nets that its repair changes (record ECO
-  repair of both modes in one session). It first trims each macro's early clock on the routed
-  extraction (12 of 12 macros inside 0.5 to 0.7 ns after one session on run R19b, record Early
-  macro clocks trimmed on routed wires).
+The descriptor ordering of design review item S1 is listed there too, since its remedy changes
+the architecture. The causes of the antenna and slew misses are fixed in the scripts. The routing
+stage now repeats antenna repair while it gains (commit f24080a, run R23's route went 119, 17, 3,
+then 0 nets), and the ECO repairs slew in the test mode as well, where `scan_en` switches (commit
+5e45233, on run R22's database the worst scan-enable pin went from 3.361 to 0.857 ns).
 
-Run R20 was the first run with these scripts (commit 20950fb): placement -0.523 ns with one
-failing endpoint, the clock tree -0.073 ns with one failing endpoint, hold +0.107 ns slow and
-+0.029 ns fast, all 12 macros 0.547 to 0.654 ns early, and global route -0.155 ns on three
-endpoints after its repairs. It was stopped in global route's antenna repair, which ran for over
-50 minutes on the scan enable: held at 0 by the constraints, that net had no slew for
-`repair_design`, and all 15,119 loads stayed on it. Placement now buffers it with the enable free
-(commit cb8152d). Run R22, a `make signoff` of that commit in a clone whose synthesis,
-floorplan and power grid stamps matched, reached placement at -0.519 ns and the clock tree at
--0.110 ns, one failing endpoint each, hold +0.103 ns slow and +0.041 ns fast, all 12 macros 0.543
-to 0.660 ns early, and the register port's test clock 0.14 ns ahead of the registers' mean. Its
-global route ended at -0.241 ns with no overflow, its detailed route with no violations after its antenna round and 24 antenna nets left, and its final stage at -0.149 ns (TNS -0.295 ns) on extracted wires,
-hold -0.103 ns at the fast corner. Its ECO was running when these figures were written.
-
-The remaining setup path of runs R20 and R22 was the scheduler's free-slot register behind a
-ripple chain of 32 gates (`u_scheduler.slot_free_id[0]`), and on routed wires the combiner's
-entry data behind `tag_read` joined it. A first change to the search (run R21) placed 4 ns worse.
-The cause was the placement's setup repair, which strung chains of buffers on paths it could not
-close, and placement now removes them. Both paths are changed in the RTL, and run R23, a
-`make signoff` of commit b49c441 from a clean checkout, carries all of it.
+Run R23 carries the RTL changes, the chain removal at placement and both fixes. It is a `make
+signoff` from a clean checkout at commit b49c441, moved to commit 1472f27 before its ECO, where
+synthesis ran again on the new bench list and gave the same netlist byte for byte, so every later
+stage kept its stamp. It placed at +0.308 ns, reached +0.260 ns after the clock tree and +0.019 ns
+after global route with no overflow, and routed with no router violation and no antenna net. Its
+final stage read -0.052 ns on one endpoint, hold -0.109 ns fast. Its ECO was running when these
+figures were written, and its sign-off is the next step.
 
 | item | state |
 |---|---|
 | specification, interface, engine and combining chapters, integration notes, design review | written |
 | reference model and generated vectors | bit-exact with the RTL on every bench run |
 | RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1, then the scheduler's free-slot search and the combiner's response tag changed for setup (commits cd17fdc, c342867), each proved equal in function |
-| bench, mutants, coverage | pass in sign-off (runs R16, R17) and in CI |
+| bench, mutants, coverage | pass in sign-off of run R22 (frozen RTL); with the changed RTL, 27 of 30 mutants caught after two bench additions (record Runs R22 and R23 on routed wires) |
 | read-latency proof of the crossbar | passes (k-induction) |
-| floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement -0.519 ns, one failing endpoint, on calibrated estimates with `scan_en` at 0 and its net buffered (run R22) |
-| clock tree | setup -0.110 ns (one endpoint), hold +0.103 ns slow and +0.041 ns fast, 12 of 12 macros 0.543 to 0.660 ns early, the register port's test clock 0.14 ns ahead of the registers' mean (run R22) |
-| global routing | overflow 0 after repair, setup -0.241 ns (TNS -0.470 ns), 2 antenna nets (run R22) |
-| detailed routing, final stage, GDS | run R22: 0 router violations, 24 antenna nets after one antenna round, final setup -0.149 ns (TNS -0.295 ns) and hold -0.103 ns fast on extracted wires; run R19b: 0 router violations in 15 passes, 25 antenna nets after one round, final setup -0.460 ns (8 endpoints) in sign-off's functional view and -0.751 ns with `scan_en` free, hold -0.149 ns fast, on extracted wires (run R18: 0 in 9 passes, 21 antenna nets) |
-| ECO | loop of sessions that each trim the macro clocks and repair both modes in one timer; one session of commit 954fecc on run R19b's final database: func setup -0.435 ns (TNS -0.69 ns), func hold met, test-mode hold -0.111 ns at scan inputs into the register port, 0 router violations, 3 antenna nets (record ECO repair of both modes in one session) |
-| sign-off of the routed database | run R19b's first ECO round, by hand, in part: routing, LVS and DRC clean; see `signoff/pending` |
+| floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement +0.308 ns on calibrated estimates (run R23) |
+| clock tree | setup +0.260 ns, hold +0.090 ns slow and +0.050 ns fast, 12 of 12 macros 0.504 to 0.660 ns early, the register port's test clock 0.037 ns ahead of the registers' mean (run R23) |
+| global routing | overflow 0 after repair, setup +0.019 ns, 1 antenna net (run R23) |
+| detailed routing, final stage, GDS | run R23: 0 router violations, antenna nets 119, 17, 3 and 0 over three rounds, final setup -0.052 ns (one endpoint) and hold -0.109 ns fast on extracted wires; run R22: 24 antenna nets after one round, final -0.149 ns |
+| ECO | run R22: three rounds, -0.010, +0.022 and +0.005 ns, antenna nets 15, 3 and 1, round 3 taken (score 0, fewer antenna nets); run R23's ECO with the test-mode slew repair running |
+| sign-off of the routed database | run R22's `make signoff`: SIGNOFF FAIL, 25 checks passing, slack and clocks failed on stale pending rows only, antenna, electrical and record open; see `signoff/pending` |
 | hand-off views | built from run R16b's ECO database and read back by OpenROAD, OpenSTA and KLayout; the Liberty models match the block's timing without on-chip variation to within 7 ps (record Hand-off views of run R16b) |
 
 Open items are listed with their figures in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures of the bench, mutants and coverage come from the sign-off of run R17 (commit e556764);
-the bench, mutants and coverage pass again in CI. `bash .ci/run` passed on a clean checkout of
-commit 1e0ad4b with `THREADS=4` and an empty home folder in 47 minutes, beside a flow run and an
-ECO session on the same machine; later commits change only the ECO's scripts, records and
-documents, which CI does not run. Layout figures come from the runs named in runs/ (table of
-runs).
+Figures of the bench, mutants, coverage and the layout come from run R22's `make signoff` (frozen
+RTL, ECO of commit 5ac7328) unless a row names another run. `bash .ci/run` passed on a clean
+checkout of commit 4021e7a with `THREADS=4` and an empty home folder in 25 minutes, beside a flow
+run on the same machine. The RTL change drew a new set of mutants, and CI of commit b49c441 failed
+them at 83.3% (at least 85%). The bench changes of commits a0d766b and 6c42544 catch two of the
+five survivors, and the three left change nothing at the ports (record Runs R22 and R23 on routed
+wires). Layout figures come from the runs named in runs/ (table of runs).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 117 MHz (8.547 ns) | slow-corner setup in sign-off -0.454 ns func and -0.383 ns mbist after run R19b's first ECO round (903e597, by hand, 13 and 10 endpoints); -0.442 ns (2 endpoints) after one session of both modes on the same database (f3cbbae); on calibrated estimates with `scan_en` at 0, -0.519 ns after placement and -0.110 ns after the clock tree, one endpoint each, and -0.149 ns (TNS -0.295 ns) at the final stage on extracted wires (run R22, cb8152d) | runs, sign-off |
-| hold | met at slow and fast | every hold item of every mode met in sign-off after run R19b's first ECO round (worst 0.050 ns, fast); the one-session ECO on the same database left -0.112 ns at three scan inputs into the register port, whose late test clock the clock tree of commit 20950fb removes | sign-off |
+| clock | 117 MHz (8.547 ns) | slow-corner setup +0.005 ns in func and mbist, every mode and corner met (run R22, sign-off); run R23 +0.260 ns after the clock tree and -0.052 ns at its final stage before the ECO | sign-off, runs |
+| hold | met at slow and fast | worst +0.050 ns (fast corner), every mode met (run R22, sign-off) | sign-off |
 | cycles per 8PSK burst | at most 5,400 | 4,327 | bench, workload |
 | bursts of the measured frame finished in time | at least 256 | 256 | bench, workload |
 | missed deadlines | 0 | 0 | bench, workload |
 | read latency without contention | at most 5 cycles | 3 cycles, proved | formal proof |
-| cells | about 32,000 planned | 72,082 synthesized (frozen RTL, registers kept), 106,570 after the clock tree (run R22, without fill and diodes) | synthesis, runs |
+| cells | about 32,000 planned | 72,070 synthesized (frozen RTL, registers kept; 72,244 with the RTL change), 108,507 placed in run R22's ECO database with fill and diodes left out | synthesis, sign-off |
 | utilization at the floorplan | 52% | 52.01% (CI, 3e6b789) | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
-| scan chains | 8 within 5% | 1,763 flip-flops each (CI, dc6584b); every chain shifts its pattern out on run R16's ECO netlist | floorplan check, scan-shift script |
-| macro clock lead | 0.5 to 0.7 ns | 0.543 to 0.660 ns, 12 of 12, after the clock tree (run R22); the clock-skew script passes on one ECO session of commit 954fecc on run R19b's final database (0.537 to 0.676 ns, 12 of 12), where register skew is 1.051 ns slow and 0.545 ns fast | runs, skew script |
-| mutants caught | 85% of 30, 70% of 20 | 86.7%, 80% | sign-off |
-| coverage | 90% lines and branches | 99.5%, 99.4% | sign-off |
-| power virus over workload | at least 1.3 | 1.35 (85.59 mW over 63.57 mW) on the extracted database of run R17's first ECO session; an estimate, since the SRAMs have only a typical power model | power-ratio script |
-| global route overflow | none | 0 (run R19b, 903e597); 54 after repair in run R16 | runs |
-| detailed route | no violations | 0 on run R19b (15 passes) and after its first ECO round, where sign-off finds routing, LVS and DRC clean | runs, sign-off |
-| static IR drop at 1.25 times, each activity | 24 mV from the taps | 12.9 mV worst (memory BIST) on run R17's first ECO session, from the ten taps; the chip's TopMetal2 drop adds to it (record Power and IR drop for the top level) | IR script |
-| memory BIST on all 12 macros | pass | pass on the RTL (bench) and on run R17's ECO netlist (gate simulation in sign-off) | bench, sign-off |
+| scan chains | 8 within 5% | 1,763 flip-flops each, every chain shifts its pattern out (run R22); 1,763 and 1,764 with the RTL change (run R23) | scan-shift script, placement |
+| macro clock lead | 0.5 to 0.7 ns | 0.519 to 0.694 ns, 12 of 12, on run R22's ECO database, where register skew is 0.819 ns slow and 0.429 ns fast | skew script |
+| mutants caught | 85% of 30, 70% of 20 | 86.7% and 80% on the frozen RTL (run R22); 90% and 85% with the RTL change, on a clone of commit 6c42544 | sign-off |
+| coverage | 90% lines and branches | 99.5%, 99.4% (run R22) | sign-off |
+| power virus over workload | at least 1.3 | 1.35 (86.37 mW over 64.15 mW) on run R22's ECO database; an estimate, since the SRAMs have only a typical power model | power-ratio script |
+| global route overflow | none | 0 (runs R22 and R23) | runs |
+| detailed route | no violations | 0 router violations (runs R22 and R23); routing, DRC and LVS clean in sign-off (run R22) | runs, sign-off |
+| static IR drop at 1.25 times, each activity | 24 mV from the taps | 11.8 mV worst (memory BIST, VDD) on run R22's ECO database, from the ten taps; the chip's TopMetal2 drop adds to it | IR script |
+| memory BIST on all 12 macros | pass | pass on the RTL (bench, with stuck bits found in five macros) and on run R22's netlists (gate simulation in sign-off) | bench, sign-off |
 
 ## Building
 
