@@ -6,9 +6,9 @@ and the channel decoder on the south, with the card controller's register port, 
 scan ports on the west. Its ports and registers are specified in :doc:`interface`, and its
 floorplan, clocking and budgets in :doc:`specification`.
 
-The figures in these notes are those of run R16b, the ECO database of commit 7e8c2ae's flow. The
-tables are written by scripts from the build's views and checks, and each says so. The block is
-not signed off (see Known limitations).
+The figures in these notes are those of run R22, the ECO database of commit 5ac7328's loop on the
+frozen RTL. The tables are written by scripts from the build's views and checks, and each says
+so. The block is not signed off (see Known limitations).
 
 Neighbors and pins
 ------------------
@@ -230,11 +230,10 @@ Known limitations
 -----------------
 
 The block is not signed off. Its open items stand with their figures in the sign-off
-configuration's pending list. On the views of run R16b the functional mode misses setup by
-1.049 ns at the slow corner (``u_combiner.entry_data[137]`` to ``entry_data[10]``, inside the
-block) and hold by 0.099 ns, and the shift and BIST modes miss hold by 0.431 ns from ``scan_in[2]``.
-Sign-off of run R16b found 462 nets over the antenna ratio and three TopMetal1 width and spacing
-violations.
+configuration's pending list. On run R22's database every mode meets setup and hold at every
+corner (worst setup +0.005 ns, worst hold +0.050 ns), and DRC and LVS are clean. Sign-off found one
+net over the antenna ratio (a bank 6 scan enable on Metal3) and 71 pins over the slow corner's
+slew limit on scan-enable nets, whose signal is constant in the functional mode.
 
 The Liberty models are the block's timing without on-chip variation, since
 ``write_timing_model`` takes no derating. The chip should add the derated figures below as margin

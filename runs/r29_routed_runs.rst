@@ -141,3 +141,16 @@ held at 0 and those nets have no slew, so its four-scene repair never saw them. 
 database a second ``repair_design`` with the test scene as command scene buffered 245 nets and
 brought ``_113411_/SCE`` to 0.857 ns, and the count of pins over the flow's 0.8 ns limit fell from
 790 to 286 (commit 5e45233). The typical and fast macro pins were not looked at.
+
+Hand-off views of run R22
+-------------------------
+
+``make views`` and ``make views_readback`` ran on run R22's ECO database with 4 threads, as a
+rehearsal of the hand-off on the current scripts. All 14 views were read back with no problem
+(OpenROAD for the abstract and the Liberty models, OpenSTA for the netlists, parasitics and each
+mode's constraints, KLayout for the GDS against the abstract). The Liberty models agree with the
+block's own port timing without on-chip variation to within 2 ps at every corner, and each mode's
+stand-alone constraints leave no endpoint unconstrained. The GDS has 232 labelled pin shapes, 10
+of them supply taps, nothing on TopMetal2 and no metal fill. ``make integration_tables`` then
+rewrote the tables of the integration notes from this database. These views are not the release's,
+since run R22 is not signed off.

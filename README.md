@@ -64,7 +64,7 @@ figures were written, and its sign-off is the next step.
 | detailed routing, final stage, GDS | run R23: 0 router violations, antenna nets 119, 17, 3 and 0 over three rounds, final setup -0.052 ns (one endpoint) and hold -0.109 ns fast on extracted wires; run R22: 24 antenna nets after one round, final -0.149 ns |
 | ECO | run R22: three rounds, -0.010, +0.022 and +0.005 ns, antenna nets 15, 3 and 1, round 3 taken (score 0, fewer antenna nets); run R23's ECO with the test-mode slew repair running |
 | sign-off of the routed database | run R22's `make signoff`: SIGNOFF FAIL, 25 checks passing, slack and clocks failed on stale pending rows only, antenna, electrical and record open; see `signoff/pending` |
-| hand-off views | built from run R16b's ECO database and read back by OpenROAD, OpenSTA and KLayout; the Liberty models match the block's timing without on-chip variation to within 7 ps (record Hand-off views of run R16b) |
+| hand-off views | built from run R22's ECO database and read back by OpenROAD, OpenSTA and KLayout with no problem; the Liberty models match the block's timing without on-chip variation to within 2 ps; the integration notes' tables come from the same database (record Runs R22 and R23 on routed wires) |
 
 Open items are listed with their figures in `signoff/pending`.
 
