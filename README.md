@@ -38,14 +38,15 @@ and those rows are now dropped. Three items stay open under `signoff/pending`:
 - record: `runs/signoff.csv` still holds run R16's figures.
 
 The descriptor ordering of design review item S1 is listed there too, since its remedy changes
-the architecture. The causes of the antenna and slew misses are fixed in the scripts. The routing
+the architecture. Two causes are fixed in the scripts and not yet judged by sign-off. The routing
 stage now repeats antenna repair while it gains (commit f24080a, run R23's route went 119, 17, 3,
 then 0 nets), and the ECO repairs slew in the test mode as well, where `scan_en` switches (commit
-5e45233, on run R22's database the worst scan-enable pin went from 3.361 to 0.857 ns).
+5e45233, on run R22's database the worst scan-enable pin went from 3.361 to 0.857 ns). The
+macro data pins were not looked at.
 
 Run R23 carries the RTL changes, the chain removal at placement and both fixes. It is a `make
-signoff` from a clean checkout at commit b49c441, moved to commit 1472f27 before its ECO, where
-synthesis ran again on the new bench list and gave the same netlist byte for byte, so every later
+signoff` from a clean checkout at commit b49c441, moved to commit f24080a before its detailed
+route and to commit 1472f27 before its ECO. There synthesis ran again on the new bench list and gave the same netlist byte for byte, so every later
 stage kept its stamp. It placed at +0.308 ns, reached +0.260 ns after the clock tree and +0.019 ns
 after global route with no overflow, and routed with no router violation and no antenna net. Its
 final stage read -0.052 ns on one endpoint, hold -0.109 ns fast. Its ECO was running when these
