@@ -154,3 +154,20 @@ stand-alone constraints leave no endpoint unconstrained. The GDS has 232 labelle
 of them supply taps, nothing on TopMetal2 and no metal fill. ``make integration_tables`` then
 rewrote the tables of the integration notes from this database. These views are not the release's,
 since run R22 is not signed off.
+
+ECO of run R23
+--------------
+
+The first round of run R23's ECO (commit 1472f27, with the test-mode slew repair) rerouted 955
+nets and read, on its own extraction::
+
+    routed slow setup 0.135 hold 0.077, fast setup 3.070 hold 0.041, test_slow setup 0.157
+        hold 0.077, test_fast setup 3.335 hold 0.041, 223 slew and 705 capacitance violations
+
+with no router violation and antenna nets going 32, 3, 1 and 0 over its three antenna rounds.
+Sign-off's antenna and electrical checks alone (``--only electrical,antenna -D stage=eco_1``)
+pass antenna. Electrical leaves 13 slow-corner pins in each mode, the combining banks' data
+inputs (bank 7 ``A_DIN[49]`` at 0.733 ns against the macro's 0.595 ns) and one clock gate's scan
+enable at 2.633 ns against 2.507 ns, and 9 pins at the typical and fast corners. The scan-enable
+misses fell from 71 pins to one. The data inputs were not traced further.
+

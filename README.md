@@ -49,8 +49,13 @@ signoff` from a clean checkout at commit b49c441, moved to commit f24080a before
 route and to commit 1472f27 before its ECO. There synthesis ran again on the new bench list and gave the same netlist byte for byte, so every later
 stage kept its stamp. It placed at +0.308 ns, reached +0.260 ns after the clock tree and +0.019 ns
 after global route with no overflow, and routed with no router violation and no antenna net. Its
-final stage read -0.052 ns on one endpoint, hold -0.109 ns fast. Its ECO was running when these
-figures were written, and its sign-off is the next step.
+final stage read -0.052 ns on one endpoint, hold -0.109 ns fast. The first round of its ECO met
+setup and hold in both modes (setup +0.135 ns, hold +0.041 ns fast) with no router violation and,
+after three antenna rounds, no antenna net. Sign-off's electrical and antenna checks alone on that
+round pass antenna and leave 13 slow-corner pins over the slew limit (the combining banks' data
+inputs, worst 0.733 ns against 0.595 ns, and one scan enable at 2.633 ns against 2.507 ns) and 9
+at the typical and fast corners, which `signoff/pending` now carries. The ECO's second round and
+the full sign-off were running when these figures were written.
 
 | item | state |
 |---|---|
@@ -63,7 +68,7 @@ figures were written, and its sign-off is the next step.
 | clock tree | setup +0.260 ns, hold +0.090 ns slow and +0.050 ns fast, 12 of 12 macros 0.504 to 0.660 ns early, the register port's test clock 0.037 ns ahead of the registers' mean (run R23) |
 | global routing | overflow 0 after repair, setup +0.019 ns, 1 antenna net (run R23) |
 | detailed routing, final stage, GDS | run R23: 0 router violations, antenna nets 119, 17, 3 and 0 over three rounds, final setup -0.052 ns (one endpoint) and hold -0.109 ns fast on extracted wires; run R22: 24 antenna nets after one round, final -0.149 ns |
-| ECO | run R22: three rounds, -0.010, +0.022 and +0.005 ns, antenna nets 15, 3 and 1, round 3 taken (score 0, fewer antenna nets); run R23's ECO with the test-mode slew repair running |
+| ECO | run R22: three rounds, -0.010, +0.022 and +0.005 ns, antenna nets 15, 3 and 1, round 3 taken (score 0, fewer antenna nets); run R23's first round with the test-mode slew repair: +0.135 ns, hold +0.041 ns, 0 antenna nets, 13 slow slew pins left at the combining banks' data inputs |
 | sign-off of the routed database | run R22's `make signoff`: SIGNOFF FAIL, 25 checks passing, slack and clocks failed on stale pending rows only, antenna, electrical and record open; see `signoff/pending` |
 | hand-off views | built from run R22's ECO database and read back by OpenROAD, OpenSTA and KLayout with no problem; the Liberty models match the block's timing without on-chip variation to within 2 ps; the integration notes' tables come from the same database (record Runs R22 and R23 on routed wires) |
 
