@@ -171,3 +171,10 @@ inputs (bank 7 ``A_DIN[49]`` at 0.733 ns against the macro's 0.595 ns) and one c
 enable at 2.633 ns against 2.507 ns, and 9 pins at the typical and fast corners. The scan-enable
 misses fell from 71 pins to one. The data inputs were not traced further.
 
+The loop's second round (+0.124 ns, no antenna net) scored the same and the first round became
+the ECO's result. In the sign-off that followed, every check that had reported when this record
+was written passed, electrical aside, among them slack (57 of 57 items), clocks, antenna, LVS,
+gate simulation and mutants (the new bench's draw on the changed RTL). The project's checks all
+passed: clock skew 12 of 12 macros 0.535 to 0.689 ns early, power ratio 1.35 (84.47 mW over
+62.56 mW), IR drop 11.8 mV. DRC, goals and record had not reported.
+

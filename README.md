@@ -54,8 +54,15 @@ setup and hold in both modes (setup +0.135 ns, hold +0.041 ns fast) with no rout
 after three antenna rounds, no antenna net. Sign-off's electrical and antenna checks alone on that
 round pass antenna and leave 13 slow-corner pins over the slew limit (the combining banks' data
 inputs, worst 0.733 ns against 0.595 ns, and one scan enable at 2.633 ns against 2.507 ns) and 9
-at the typical and fast corners, which `signoff/pending` now carries. The ECO's second round and
-the full sign-off were running when these figures were written.
+at the typical and fast corners, which `signoff/pending` now carries. The second round gained
+nothing and the loop kept the first. Run R23's `make signoff` then passed every sign-off check
+that had reported by the time of writing (lock, design, size, bench, structure, placement, grid,
+antenna, crossings, parasitics, corners, slack, coverage, macros, constrained, exceptions, clocks,
+sdc, routing, power, gate simulation, LVS, IR, equivalence, mutants and RTL), with electrical
+open under its row, and every project check passed: four-state reset, scan shift, clock skew
+(12 of 12 macros 0.535 to 0.689 ns early, register skew 0.800 ns slow), flat timing of the three
+modes, power ratio 1.35 (84.47 mW over 62.56 mW) and IR drop 11.8 mV. DRC, goals and record were
+still running.
 
 | item | state |
 |---|---|
