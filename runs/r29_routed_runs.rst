@@ -176,5 +176,6 @@ the ECO's result. In the sign-off that followed, every check that had reported w
 was written passed, electrical aside, among them slack (57 of 57 items), clocks, antenna, LVS,
 gate simulation and mutants (the new bench's draw on the changed RTL). The project's checks all
 passed: clock skew 12 of 12 macros 0.535 to 0.689 ns early, power ratio 1.35 (84.47 mW over
-62.56 mW), IR drop 11.8 mV. DRC, goals and record had not reported.
+62.56 mW), IR drop 11.8 mV. DRC (88 minutes) and goals passed, and the verdict was SIGNOFF OPEN
+with 28 checks passing, electrical and record open under their rows.
 

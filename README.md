@@ -61,8 +61,9 @@ antenna, crossings, parasitics, corners, slack, coverage, macros, constrained, e
 sdc, routing, power, gate simulation, LVS, IR, equivalence, mutants and RTL), with electrical
 open under its row, and every project check passed: four-state reset, scan shift, clock skew
 (12 of 12 macros 0.535 to 0.689 ns early, register skew 0.800 ns slow), flat timing of the three
-modes, power ratio 1.35 (84.47 mW over 62.56 mW) and IR drop 11.8 mV. DRC, goals and record were
-still running.
+modes, power ratio 1.35 (84.47 mW over 62.56 mW) and IR drop 11.8 mV. DRC (88 minutes) and goals
+passed too. The verdict is SIGNOFF OPEN with 28 checks passing: electrical and record stay open
+under their rows, so the block is not signed off.
 
 | item | state |
 |---|---|
