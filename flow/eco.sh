@@ -11,7 +11,8 @@ openroad="openroad -exit -no_init"
 # A round is scored by the sum of its negative figures on the routed line,
 # setup and hold of the functional and test scenes, so that a round which
 # fixes test-mode hold counts even while functional setup stays the worst.
-# Between rounds of equal score, fewer antenna violations decide.
+# Between rounds of equal score, fewer open electrical items decide: antenna
+# violations and pins near the kit's slew limits, counted together.
 score() {
     awk '$1 == "routed" {
         score = 0
@@ -43,7 +44,13 @@ for round in $(seq 1 "$rounds"); do
         echo "eco: no routed line in $report"
         exit 1
     fi
-    round_antennas=$(awk '$1 == "antenna" && $2 == "violations" { print $3 }' "$report")
+    antennas=$(awk '$1 == "antenna" && $2 == "violations" { print $3 }' "$report")
+    slew_pins=$(awk '/^slew pins near the kit.s limits/ { print $(NF - 1) }' "$report")
+    if [ -z "$antennas" ] || [ -z "$slew_pins" ]; then
+        echo "eco: no antenna or slew pin count in $report"
+        exit 1
+    fi
+    round_antennas=$((antennas + slew_pins))
     if [ -z "$best" ] || awk -v r="$round_score" -v b="$best_score" -v ra="$round_antennas" -v ba="$best_antennas" \
         'BEGIN { exit !(r > b + 0.005 || (r > b - 0.005 && ra + 0 < ba + 0)) }'; then
         best=$output
@@ -55,6 +62,12 @@ for round in $(seq 1 "$rounds"); do
     fi
     if grep -qx "nets rerouted 0" "$report"; then
         echo "eco: round $round touched no net"
+        break
+    fi
+    # A round with every figure met and nothing open leaves a further round
+    # nothing to gain.
+    if awk -v r="$round_score" -v a="$round_antennas" 'BEGIN { exit !(r >= 0 && a == 0) }'; then
+        echo "eco: round $round met every figure with nothing open"
         break
     fi
 done

@@ -85,6 +85,8 @@ proc report_scenes {stage label} {
     return $line
 }
 set start [report_scenes $stage start]
+source flow/far_end.tcl
+set far_start [dict size [far_end_pins]]
 
 # Each net is known by its pins and their places, so that the nets that the
 # repair touches can be found afterwards.
@@ -182,6 +184,11 @@ foreach name $hold_pins {
         -buffer_name ${stage}_hold_$index -net_name ${stage}_hold_$index
     incr index
 }
+# Pins near the kit's slew limits get a buffer beside them (far_end.tcl).
+# This comes after the repairs, which judge the nets by their estimates, and
+# before legalization, which places the new buffers.
+lassign [insert_far_end_buffers $stage] far_buffers far_left
+
 # A locked cell that the repair resized keeps its place but not its width,
 # and overlapped its neighbours (251 overlaps on run R14, found only after
 # the detailed route): it is unlocked, so that legalization moves it too.
@@ -270,6 +277,9 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
+set far_routed [dict size [far_end_pins]]
 write_stage_report $stage [list $start $placed [report_scenes $stage routed] \
     "macro clock changes $trim_changes" "nets rerouted [llength $touched]" "hold buffers removed for setup [llength $removed]" "hold delay cells $index" \
+    "far-end buffers $far_buffers, pins left for their setup slack $far_left" \
+    "slew pins near the kit's limits $far_start before and $far_routed after" \
     "router violations $violations" "antenna violations $antennas"]
