@@ -153,19 +153,30 @@ proc insert_far_end_buffers {stage} {
         }
         foreach group $groups {
             set names {}
+            set loads {}
             set sx 0.0
             set sy 0.0
             foreach member $group {
                 lassign $member name x y
                 lappend names $name
+                lappend loads [get_pins $name]
                 set sx [expr {$sx + $x}]
                 set sy [expr {$sy + $y}]
             }
             set count [llength $group]
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $names] \
+            set buffer ${stage}_far_$index
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
                 -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
-                -buffer_name ${stage}_far_$index -net_name ${stage}_far_$index
-            puts "$stage: far-end buffer ${stage}_far_$index on $net for [join $names {, }]"
+                -buffer_name $buffer -net_name $buffer
+            # Each load must now hang on the new buffer's output, or the
+            # insertion failed, which stops the stage.
+            foreach load $loads name $names {
+                set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]]
+                if {![string match ${buffer}* $driver]} {
+                    error "far-end buffer $buffer: $name is still driven by $driver"
+                }
+            }
+            puts "$stage: far-end buffer $buffer on $net for [join $names {, }]"
             incr index
         }
     }
