@@ -96,16 +96,46 @@ proc far_end_pins {} {
     return $found
 }
 
-# A buffer beside each group of such pins on one net, the pins of a group
-# lying within 60 um of its first pin. A pin whose setup slack is under
-# 0.15 ns is left, since the buffer adds about 0.1 ns, and so is one on a
-# clock net or a net not to be touched. Returns the counts of buffers placed
-# and pins left.
+# Where the net's driver switches nearly as slowly as the pin (its own slew
+# at 80% of the pin's or more), the driver is too weak for the wire, and a
+# buf_8 goes beside the driver to drive the whole net. Otherwise the wire's
+# far end is the problem, and a buf_4 goes beside each group of such pins on
+# the net, the pins of a group lying within 60 um of its first pin. Run R24's
+# first ECO round, with only the second kind, put a buffer beside bank
+# A_DIN[11] of engine 1's path memory, whose mux2_1 driver was the cause: the
+# buffer landed in the channel under the macro, the router reached it the
+# long way round (0.058 pF of wire became 0.392 pF), and its input switched in
+# 2.63 ns. A pin whose setup slack is under 0.15 ns is left, since a buffer
+# adds about 0.1 ns, and so is one on a clock net or a net not to be touched.
+# Returns the counts of buffers placed and pins left.
+# Each load must hang on the new buffer's output after an insertion, or the
+# insertion failed, which stops the stage.
+proc check_driven_by {buffer loads} {
+    foreach load $loads {
+        set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]]
+        if {![string match ${buffer}* $driver]} {
+            error "far-end buffer $buffer: [get_full_name $load] is still driven by $driver"
+        }
+    }
+}
+
+# A pin's place in um.
+proc iterm_location {iterm dbu} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 proc insert_far_end_buffers {stage} {
     set pins [far_end_pins]
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set by_net [dict create]
+    set weak [dict create]
     set left 0
     dict for {name slew} $pins {
         set pin [get_pins $name]
@@ -125,15 +155,36 @@ proc insert_far_end_buffers {stage} {
             incr left
             continue
         }
-        lassign [$iterm getAvgXY] ok x y
-        if {!$ok} {
-            set box [[$iterm getInst] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1 && [time_ns [get_property $driver slew_max]] >= 0.8 * $slew} {
+            dict set weak [$net getName] [list $driver $name]
+            continue
         }
-        dict lappend by_net [$net getName] [list $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        lassign [iterm_location $iterm $dbu] x y
+        dict lappend by_net [$net getName] [list $name $x $y]
+    }
+    # A net whose driver gets a buffer needs none at its far end.
+    foreach net [dict keys $weak] {
+        dict unset by_net $net
     }
     set index 0
+    dict for {net entry} $weak {
+        lassign $entry driver name
+        set slack [time_ns [get_property $driver slack_max]]
+        if {[string is double -strict $slack] && $slack < 0.15} {
+            puts "$stage: weak driver [get_full_name $driver] of $name left, setup slack [format %.3f $slack] ns"
+            incr left
+            continue
+        }
+        set buffer ${stage}_drive_$index
+        set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver] \
+            -location [iterm_location [lindex [sta::sta_to_db_pin $driver] 0] $dbu] \
+            -buffer_name $buffer -net_name $buffer
+        check_driven_by $buffer $loads
+        puts "$stage: drive buffer $buffer after weak driver [get_full_name $driver] on $net for $name"
+        incr index
+    }
     dict for {net members} $by_net {
         set groups {}
         foreach member [lsort -real -index 1 $members] {
@@ -168,14 +219,7 @@ proc insert_far_end_buffers {stage} {
             insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
                 -location [list [expr {$sx / $count}] [expr {$sy / $count}]] \
                 -buffer_name $buffer -net_name $buffer
-            # Each load must now hang on the new buffer's output, or the
-            # insertion failed, which stops the stage.
-            foreach load $loads name $names {
-                set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]]
-                if {![string match ${buffer}* $driver]} {
-                    error "far-end buffer $buffer: $name is still driven by $driver"
-                }
-            }
+            check_driven_by $buffer $loads
             puts "$stage: far-end buffer $buffer on $net for [join $names {, }]"
             incr index
         }
