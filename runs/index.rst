@@ -670,13 +670,13 @@ Records of the runs that decided something follow the table.
      - 1,932,445
    * - Run R23, repair chains removed at placement, scheduler and combiner paths changed in the RTL
      - b49c441, f24080a from the route, 1472f27 from the ECO (8 threads)
-     - final (placement +0.308 ns, clock tree +0.260 ns, global route +0.019 ns); 0 antenna nets; ECO running
-     - -0.052
-     - -0.052
-     - -0.109
+     - sign-off of ECO round 1: SIGNOFF OPEN, 28 checks passing, electrical (13 slow slew pins at macro data inputs and a scan enable) and record open; placement +0.308 ns, clock tree +0.260 ns, global route +0.019 ns, final -0.052 ns
+     - 0.121
      - 0
-     - 0 router violations
-     - 1,914,392
+     - 0.041
+     - 0
+     - 0 router violations, 0 antenna nets, DRC and LVS clean
+     - 1,924,882
 
 
 .. toctree::
@@ -711,3 +711,4 @@ Records of the runs that decided something follow the table.
    r27_eco_both_modes
    r28_repair_chains
    r29_routed_runs
+   r30_far_end_slews
