@@ -113,3 +113,15 @@ of their limit (engine 0's path-memory ``A_DIN[22]``, ``[20]`` and ``[19]``, ban
 ``A_ADDR[7]``, bank 6's ``A_DIN[43]`` and bank 7's ``A_DIN[2]``). After its route no pin was near
 a limit, no net broke an antenna rule and every scene met setup and hold, so the loop stopped
 there and took round 2. The two rounds took 47 and 29 minutes.
+
+Weaknesses
+----------
+
+- A far-end buffer is placed beside its pins and legalized with no look at how the router will
+  reach it. Run R24's first round put one in the channel under a macro, reached the long way
+  round; the next round's repairs fixed the result, not the placement.
+- The thresholds (85% of the macro limit, 80% of the cell limit, a driver at 80% of the pin's
+  slew, groups of 60 um, 0.15 ns of setup slack) are set from the figures above, not from a
+  sweep.
+- The flow times the slow and fast corners only. The typical corner, which sign-off also judges,
+  is covered through the scaling of the macro views' limits with the slews, not timed.

@@ -19,51 +19,37 @@ the integration notes and the design review table. Run records are in [runs/](ru
 
 ## Status
 
-The block is not signed off, and no release is tagged. The RTL was frozen at commit 204a6f1. Two
-units have changed since, each at a setup path that sign-off reported and each with a proof in
-`make formal`: the scheduler's free-slot search (commit cd17fdc) and the combiner's response tag
-(commit c342867), record Repair chains at placement and two RTL paths. The outline is fixed at
-4,218.24 by 1,054.62 um (4.449 mm2).
+The block is not yet signed off, and no release is tagged. The RTL was frozen at commit 204a6f1.
+Two units have changed since, each at a setup path that sign-off reported and each with a proof
+in `make formal`: the scheduler's free-slot search (commit cd17fdc) and the combiner's response
+tag (commit c342867), record Repair chains at placement and two RTL paths. The outline is fixed
+at 4,218.24 by 1,054.62 um (4.449 mm2).
 
-The latest complete `make signoff` is run R22's, on the frozen RTL (flow of commit cb8152d through
-the final stage, ECO loop of commit 5ac7328): SIGNOFF FAIL with 25 checks passing, record Runs
-R22 and R23 on routed wires. Setup and hold pass in every mode at every corner (worst setup
-+0.005 ns, worst hold +0.050 ns), the port skews pass, DRC and LVS are clean, and every project
-check passes. Slack and clocks failed only on pending rows that nothing failed under any more,
-and those rows are now dropped. Three items stay open under `signoff/pending`:
+The latest complete `make signoff` is run R23's (clean checkout of commit b49c441, moved to
+commit 1472f27 before its ECO with every earlier stage's stamp holding): SIGNOFF OPEN with 28
+checks passing, record Runs R22 and R23 on routed wires. Setup and hold passed in every mode at
+every corner (setup +0.121 ns, hold +0.041 ns), DRC, LVS and antenna were clean, and every
+project check passed. Electrical and record stayed open under their rows: 13 slow-corner pins
+over the kit's slew limit, at the combining banks' data inputs (worst bank 7 `A_DIN[49]`, 0.733 ns
+against 0.595 ns) and one clock gate's scan enable (2.633 ns against 2.507 ns), and
+`runs/signoff.csv` still held run R16's figures.
 
-- antenna: one net, `net23033` on Metal3 at a bank 6 scan enable (ratio 399.26 against 200),
-- electrical: 71 slow-corner pins over the slew limit on scan-enable nets (worst 3.361 ns against
-  2.507 ns) and three macro data pins at the typical and fast corners,
-- record: `runs/signoff.csv` still holds run R16's figures.
+The electrical misses are fixed at their cause (record Far-end slews at the macro inputs). The
+ECO's `repair_design` judges a net by its placement estimate, which does not show a detour, and
+bank 7's `A_DIN[49]` sat at the far end of 0.336 pF of detoured wire behind a driver that switched
+in 0.236 ns. The ECO now puts a buffer beside each pin near the kit's own limits after its
+repairs: beside the driver where the driver is too weak for its wire, beside the far pins
+otherwise (commits 84a51b9, 55dc75c, 679ea11). Run R24 is run R23's build taken to commit 679ea11,
+whose only changed stage inputs are the ECO's. Its ECO ran two rounds and stopped with every
+figure met and nothing open: 29 buffers, setup +0.122 ns, hold +0.051 ns, no pin near a slew
+limit, no antenna net and no router violation. Sign-off's timing group, bench, size, placement,
+routing and power on that database (`signoff run --only ... --record`) passed every item,
+electrical included, and wrote `runs/signoff.csv` (setup +0.121 ns, hold +0.051 ns), so
+`signoff/pending` no longer carries the electrical and record rows. Run R24's whole `make
+signoff` on commit 567bd27, which holds that record, is running; its verdict is not yet known.
 
-The descriptor ordering of design review item S1 is listed there too, since its remedy changes
-the architecture. Two causes are fixed in the scripts and not yet judged by sign-off. The routing
-stage now repeats antenna repair while it gains (commit f24080a, run R23's route went 119, 17, 3,
-then 0 nets), and the ECO repairs slew in the test mode as well, where `scan_en` switches (commit
-5e45233, on run R22's database the worst scan-enable pin went from 3.361 to 0.857 ns). The
-macro data pins were not looked at.
-
-Run R23 carries the RTL changes, the chain removal at placement and both fixes. It is a `make
-signoff` from a clean checkout at commit b49c441, moved to commit f24080a before its detailed
-route and to commit 1472f27 before its ECO. There synthesis ran again on the new bench list and gave the same netlist byte for byte, so every later
-stage kept its stamp. It placed at +0.308 ns, reached +0.260 ns after the clock tree and +0.019 ns
-after global route with no overflow, and routed with no router violation and no antenna net. Its
-final stage read -0.052 ns on one endpoint, hold -0.109 ns fast. The first round of its ECO met
-setup and hold in both modes (setup +0.135 ns, hold +0.041 ns fast) with no router violation and,
-after three antenna rounds, no antenna net. Sign-off's electrical and antenna checks alone on that
-round pass antenna and leave 13 slow-corner pins over the slew limit (the combining banks' data
-inputs, worst 0.733 ns against 0.595 ns, and one scan enable at 2.633 ns against 2.507 ns) and 9
-at the typical and fast corners, which `signoff/pending` now carries. The second round gained
-nothing and the loop kept the first. Run R23's `make signoff` then passed every sign-off check
-that had reported by the time of writing (lock, design, size, bench, structure, placement, grid,
-antenna, crossings, parasitics, corners, slack, coverage, macros, constrained, exceptions, clocks,
-sdc, routing, power, gate simulation, LVS, IR, equivalence, mutants and RTL), with electrical
-open under its row, and every project check passed: four-state reset, scan shift, clock skew
-(12 of 12 macros 0.535 to 0.689 ns early, register skew 0.800 ns slow), flat timing of the three
-modes, power ratio 1.35 (84.47 mW over 62.56 mW) and IR drop 11.8 mV. DRC (88 minutes) and goals
-passed too. The verdict is SIGNOFF OPEN with 28 checks passing: electrical and record stay open
-under their rows, so the block is not signed off.
+`signoff/pending` holds one row: the descriptor ordering of design review item S1, whose remedy
+changes the architecture.
 
 | item | state |
 |---|---|
@@ -76,8 +62,8 @@ under their rows, so the block is not signed off.
 | clock tree | setup +0.260 ns, hold +0.090 ns slow and +0.050 ns fast, 12 of 12 macros 0.504 to 0.660 ns early, the register port's test clock 0.037 ns ahead of the registers' mean (run R23) |
 | global routing | overflow 0 after repair, setup +0.019 ns, 1 antenna net (run R23) |
 | detailed routing, final stage, GDS | run R23: 0 router violations, antenna nets 119, 17, 3 and 0 over three rounds, final setup -0.052 ns (one endpoint) and hold -0.109 ns fast on extracted wires; run R22: 24 antenna nets after one round, final -0.149 ns |
-| ECO | run R22: three rounds, -0.010, +0.022 and +0.005 ns, antenna nets 15, 3 and 1, round 3 taken (score 0, fewer antenna nets); run R23's first round with the test-mode slew repair: +0.135 ns, hold +0.041 ns, 0 antenna nets, 13 slow slew pins left at the combining banks' data inputs |
-| sign-off of the routed database | run R22's `make signoff`: SIGNOFF FAIL, 25 checks passing, slack and clocks failed on stale pending rows only, antenna, electrical and record open; see `signoff/pending` |
+| ECO | run R24 (commit 679ea11's loop on run R23's final database): two rounds, +0.135 and +0.122 ns, hold +0.039 and +0.051 ns, 23 and 6 buffers at pins near the kit's slew limits, 12 and then 0 such pins left, 0 antenna nets, round 2 taken; run R23's first round: +0.135 ns, 13 slow slew pins left at the combining banks' data inputs |
+| sign-off of the routed database | run R23's `make signoff`: SIGNOFF OPEN, 28 checks passing, electrical and record open; on run R24's ECO database the timing group (electrical included), bench, size, placement, routing and power pass; run R24's whole `make signoff` is running |
 | hand-off views | built from run R22's ECO database and read back by OpenROAD, OpenSTA and KLayout with no problem; the Liberty models match the block's timing without on-chip variation to within 2 ps; the integration notes' tables come from the same database (record Runs R22 and R23 on routed wires) |
 
 Open items are listed with their figures in `signoff/pending`.
@@ -86,16 +72,16 @@ Open items are listed with their figures in `signoff/pending`.
 
 Figures of the bench, mutants, coverage and the layout come from run R22's `make signoff` (frozen
 RTL, ECO of commit 5ac7328) unless a row names another run. `bash .ci/run` passed on a clean
-checkout of commit 4021e7a with `THREADS=4` and an empty home folder in 25 minutes, beside a flow
-run on the same machine. The RTL change drew a new set of mutants, and CI of commit b49c441 failed
-them at 83.3% (at least 85%). The bench changes of commits a0d766b and 6c42544 catch two of the
-five survivors, and the three left change nothing at the ports (record Runs R22 and R23 on routed
-wires). Layout figures come from the runs named in runs/ (table of runs).
+checkout of commit 55dc75c with `THREADS=2` and an empty home folder in 27 minutes, beside a flow
+run on the same machine (the later commits change the ECO, which CI does not run, and records).
+The RTL change drew a new set of mutants, and CI of commit b49c441 failed them at 83.3% (at least
+85%). The bench changes of commits a0d766b and 6c42544 catch two of the five survivors, and the
+three left change nothing at the ports (record Runs R22 and R23 on routed wires). Layout figures come from the runs named in runs/ (table of runs).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 117 MHz (8.547 ns) | slow-corner setup +0.005 ns in func and mbist, every mode and corner met (run R22, sign-off); run R23 +0.260 ns after the clock tree and -0.052 ns at its final stage before the ECO | sign-off, runs |
-| hold | met at slow and fast | worst +0.050 ns (fast corner), every mode met (run R22, sign-off) | sign-off |
+| clock | 117 MHz (8.547 ns) | setup +0.121 ns, every mode and corner met (run R24's ECO database, sign-off's timing group, commit 679ea11); +0.121 ns in run R23's `make signoff` | sign-off |
+| hold | met at slow and fast | worst +0.051 ns, every mode met (run R24's ECO database, sign-off's timing group); +0.041 ns in run R23's `make signoff` | sign-off |
 | cycles per 8PSK burst | at most 5,400 | 4,327 | bench, workload |
 | bursts of the measured frame finished in time | at least 256 | 256 | bench, workload |
 | missed deadlines | 0 | 0 | bench, workload |
