@@ -712,3 +712,4 @@ Records of the runs that decided something follow the table.
    r28_repair_chains
    r29_routed_runs
    r30_far_end_slews
+   r31_release_database
