@@ -6,9 +6,10 @@ and the channel decoder on the south, with the card controller's register port, 
 scan ports on the west. Its ports and registers are specified in :doc:`interface`, and its
 floorplan, clocking and budgets in :doc:`specification`.
 
-The figures in these notes are those of run R22, the ECO database of commit 5ac7328's loop on the
-frozen RTL. The tables are written by scripts from the build's views and checks, and each says
-so. The block is not signed off (see Known limitations).
+The figures in these notes are those of run R24, the ECO database of commit 679ea11's loop on the
+RTL with the scheduler and combiner changes, judged at commit 567bd27. The tables are written by
+scripts from the build's views and checks, and each says so. Whether the block is signed off is
+stated under Known limitations.
 
 Neighbors and pins
 ------------------
@@ -229,11 +230,12 @@ constraints are read without their input drivers and output loads, which the chi
 Known limitations
 -----------------
 
-The block is not signed off. Its open items stand with their figures in the sign-off
-configuration's pending list. On run R22's database every mode meets setup and hold at every
-corner (worst setup +0.005 ns, worst hold +0.050 ns), and DRC and LVS are clean. Sign-off found one
-net over the antenna ratio (a bank 6 scan enable on Metal3) and 71 pins over the slow corner's
-slew limit on scan-enable nets, whose signal is constant in the functional mode.
+The block is signed off. Run R24's ``make signoff`` at commit 567bd27 gave SIGNOFF PASS with 30
+checks passing and none open; four were not applicable (frozen, rebuilt, levels, faults). On its
+database every mode meets setup and hold at every corner (worst setup +0.121 ns, worst hold
++0.051 ns), no pin is over a slew, capacitance or fanout limit, no net breaks an antenna rule, and
+DRC and LVS are clean. The one item that the sign-off configuration's pending list still carries
+is the descriptor ordering below, which no check measures.
 
 The Liberty models are the block's timing without on-chip variation, since
 ``write_timing_model`` takes no derating. The chip should add the derated figures below as margin

@@ -677,6 +677,15 @@ Records of the runs that decided something follow the table.
      - 0
      - 0 router violations, 0 antenna nets, DRC and LVS clean
      - 1,924,882
+   * - Run R24, far-end buffers in the ECO, run of record
+     - run R23's build to the final stage, 679ea11 from the ECO, 567bd27 for sign-off (8 threads)
+     - sign-off of ECO round 2: SIGNOFF PASS, 30 checks passing, every project check passing
+     - 0.121
+     - 0
+     - 0.051
+     - 0
+     - 0 router violations, 0 antenna nets, DRC and LVS clean
+     - 1,925,833
 
 
 .. toctree::

@@ -125,3 +125,14 @@ Weaknesses
   sweep.
 - The flow times the slow and fast corners only. The typical corner, which sign-off also judges,
   is covered through the scaling of the macro views' limits with the slews, not timed.
+
+Sign-off of run R24
+-------------------
+
+With the record and the pending list of commit 567bd27 pulled in, ``make signoff`` ran the ECO's
+GDS and then sign-off and the project's checks side by side on round 2's database. Sign-off gave
+SIGNOFF PASS with 30 checks passing (electrical 28 of 28 items, slack 57 of 57, DRC in 102
+minutes, LVS, antenna, record 20 of 20) and frozen, rebuilt, levels and faults not applicable.
+Every project check passed: four-state reset, the three proofs, scan shift, clock skew (12 of 12
+macros 0.542 to 0.690 ns early, register skew 0.797 ns slow), flat timing of the three modes,
+power ratio 1.35 and IR drop 11.8 mV.

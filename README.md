@@ -19,59 +19,62 @@ the integration notes and the design review table. Run records are in [runs/](ru
 
 ## Status
 
-The block is not yet signed off, and no release is tagged. The RTL was frozen at commit 204a6f1.
-Two units have changed since, each at a setup path that sign-off reported and each with a proof
-in `make formal`: the scheduler's free-slot search (commit cd17fdc) and the combiner's response
-tag (commit c342867), record Repair chains at placement and two RTL paths. The outline is fixed
-at 4,218.24 by 1,054.62 um (4.449 mm2).
+**The block is signed off.** Run R24's `make signoff` at commit 567bd27 gave SIGNOFF PASS: 30
+checks passed, none open, and frozen, rebuilt, levels and faults were not applicable. Every
+project check passed beside it: four-state reset, the read-latency and RTL-change proofs, scan
+shift, clock skew, flat timing of the three modes, power ratio and IR drop. Release 1.0 is the
+annotated tag `v1.0` on commit 567bd27.
 
-The latest complete `make signoff` is run R23's (clean checkout of commit b49c441, moved to
-commit 1472f27 before its ECO with every earlier stage's stamp holding): SIGNOFF OPEN with 28
-checks passing, record Runs R22 and R23 on routed wires. Setup and hold passed in every mode at
-every corner (setup +0.121 ns, hold +0.041 ns), DRC, LVS and antenna were clean, and every
-project check passed. Electrical and record stayed open under their rows: 13 slow-corner pins
-over the kit's slew limit, at the combining banks' data inputs (worst bank 7 `A_DIN[49]`, 0.733 ns
-against 0.595 ns) and one clock gate's scan enable (2.633 ns against 2.507 ns), and
-`runs/signoff.csv` still held run R16's figures.
+Run R24 is not a build from an empty folder. It is run R23's build (clean checkout of commit
+b49c441, moved to commit 1472f27 before its ECO) taken to commit 679ea11 and then 567bd27. Every
+stage keeps a stamp of the content of its inputs and its command, and every stage before the ECO
+kept its stamp, so its results are those that commit 567bd27 builds from an empty folder with 8
+threads; the ECO, sign-off and the project's checks ran again on that commit. Synthesis run again
+at commit 1472f27 gave the same netlist byte for byte.
 
-The electrical misses are fixed at their cause (record Far-end slews at the macro inputs). The
-ECO's `repair_design` judges a net by its placement estimate, which does not show a detour, and
-bank 7's `A_DIN[49]` sat at the far end of 0.336 pF of detoured wire behind a driver that switched
-in 0.236 ns. The ECO now puts a buffer beside each pin near the kit's own limits after its
-repairs: beside the driver where the driver is too weak for its wire, beside the far pins
-otherwise (commits 84a51b9, 55dc75c, 679ea11). Run R24 is run R23's build taken to commit 679ea11,
-whose only changed stage inputs are the ECO's. Its ECO ran two rounds and stopped with every
-figure met and nothing open: 29 buffers, setup +0.122 ns, hold +0.051 ns, no pin near a slew
-limit, no antenna net and no router violation. Sign-off's timing group, bench, size, placement,
-routing and power on that database (`signoff run --only ... --record`) passed every item,
-electrical included, and wrote `runs/signoff.csv` (setup +0.121 ns, hold +0.051 ns), so
-`signoff/pending` no longer carries the electrical and record rows. Run R24's whole `make
-signoff` on commit 567bd27, which holds that record, is running; its verdict is not yet known.
+The last class to close was electrical (record Far-end slews at the macro inputs). The ECO's
+`repair_design` judges a net by its placement estimate, which does not show a router's detour, and
+run R23's sign-off found 13 slow-corner pins over the kit's slew limit (worst bank 7 `A_DIN[49]`,
+0.733 ns against 0.595 ns, at the end of 0.336 pF of detoured wire). The ECO now puts a buffer
+beside each pin near the kit's own limits after its repairs: beside the driver where the driver
+is too weak for its wire, beside the far pins otherwise (commits 84a51b9, 55dc75c, 679ea11). Run
+R24's ECO ran two rounds, placed 29 such buffers and stopped with every figure met and nothing
+open. `runs/signoff.csv` was written from run R24's ECO database by `signoff run --only
+bench,size,placement,routing,power,timing --record` before the whole run (commit 567bd27).
 
-`signoff/pending` holds one row: the descriptor ordering of design review item S1, whose remedy
-changes the architecture.
+`signoff/pending` holds one row, which no check measures: the descriptor ordering of design review
+item S1, whose remedy changes the architecture (see the integration notes, Known limitations).
+
+## Release 1.0
+
+Tag `v1.0`, commit 567bd27. It contains the RTL, bench, reference model and proofs, the flow from
+synthesis to the ECO's GDS, the hand-off views' scripts (`make views`), the integration notes and
+the run records. Verdict: SIGNOFF PASS (run R24), every project check passing. Open: design review
+item S1 (the descriptor must name the puncturing scheme and block before the RLC/MAC header that
+carries them is decoded), listed in `signoff/pending`. Later commits add records and documents
+only.
 
 | item | state |
 |---|---|
 | specification, interface, engine and combining chapters, integration notes, design review | written |
 | reference model and generated vectors | bit-exact with the RTL on every bench run |
 | RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1, then the scheduler's free-slot search and the combiner's response tag changed for setup (commits cd17fdc, c342867), each proved equal in function |
-| bench, mutants, coverage | pass in sign-off of run R22 (frozen RTL); with the changed RTL, 27 of 30 mutants caught after two bench additions (record Runs R22 and R23 on routed wires) |
+| bench, mutants, coverage | pass in run R24's sign-off: 27 of 30 and 17 of 20 control mutants caught, 99.5% of lines and 99.4% of branches |
 | read-latency proof of the crossbar | passes (k-induction) |
 | floorplan, power grid, placement, scan stitching | floorplan and scan checks pass in CI; placement +0.308 ns on calibrated estimates (run R23) |
 | clock tree | setup +0.260 ns, hold +0.090 ns slow and +0.050 ns fast, 12 of 12 macros 0.504 to 0.660 ns early, the register port's test clock 0.037 ns ahead of the registers' mean (run R23) |
 | global routing | overflow 0 after repair, setup +0.019 ns, 1 antenna net (run R23) |
 | detailed routing, final stage, GDS | run R23: 0 router violations, antenna nets 119, 17, 3 and 0 over three rounds, final setup -0.052 ns (one endpoint) and hold -0.109 ns fast on extracted wires; run R22: 24 antenna nets after one round, final -0.149 ns |
 | ECO | run R24 (commit 679ea11's loop on run R23's final database): two rounds, +0.135 and +0.122 ns, hold +0.039 and +0.051 ns, 23 and 6 buffers at pins near the kit's slew limits, 12 and then 0 such pins left, 0 antenna nets, round 2 taken; run R23's first round: +0.135 ns, 13 slow slew pins left at the combining banks' data inputs |
-| sign-off of the routed database | run R23's `make signoff`: SIGNOFF OPEN, 28 checks passing, electrical and record open; on run R24's ECO database the timing group (electrical included), bench, size, placement, routing and power pass; run R24's whole `make signoff` is running |
-| hand-off views | built from run R22's ECO database and read back by OpenROAD, OpenSTA and KLayout with no problem; the Liberty models match the block's timing without on-chip variation to within 2 ps; the integration notes' tables come from the same database (record Runs R22 and R23 on routed wires) |
+| sign-off of the routed database | run R24's `make signoff` (commit 567bd27): SIGNOFF PASS, 30 checks passing, DRC in 102 minutes; run R23's: SIGNOFF OPEN, electrical and record open |
+| hand-off views | built from run R24's ECO database and read back by OpenROAD, OpenSTA and KLayout with no problem; each Liberty model matches the block's timing without on-chip variation at its own corner to within 2 ps; the integration notes' tables come from the same database (record Release database: views, power and IR drop) |
 
-Open items are listed with their figures in `signoff/pending`.
+The one open item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures of the bench, mutants, coverage and the layout come from run R22's `make signoff` (frozen
-RTL, ECO of commit 5ac7328) unless a row names another run. `bash .ci/run` passed on a clean
+Figures come from run R24's `make signoff` at commit 567bd27 and the project's checks that it
+ran, unless a row names another run. `bash .ci/run` passed on a clean
 checkout of commit 55dc75c with `THREADS=2` and an empty home folder in 27 minutes, beside a flow
 run on the same machine (the later commits change the ECO, which CI does not run, and records).
 The RTL change drew a new set of mutants, and CI of commit b49c441 failed them at 83.3% (at least
@@ -80,24 +83,24 @@ three left change nothing at the ports (record Runs R22 and R23 on routed wires)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 117 MHz (8.547 ns) | setup +0.121 ns, every mode and corner met (run R24's ECO database, sign-off's timing group, commit 679ea11); +0.121 ns in run R23's `make signoff` | sign-off |
-| hold | met at slow and fast | worst +0.051 ns, every mode met (run R24's ECO database, sign-off's timing group); +0.041 ns in run R23's `make signoff` | sign-off |
+| clock | 117 MHz (8.547 ns) | setup +0.121 ns, every mode and corner met | sign-off |
+| hold | met at slow and fast | worst +0.051 ns, every mode met | sign-off |
 | cycles per 8PSK burst | at most 5,400 | 4,327 | bench, workload |
 | bursts of the measured frame finished in time | at least 256 | 256 | bench, workload |
 | missed deadlines | 0 | 0 | bench, workload |
 | read latency without contention | at most 5 cycles | 3 cycles, proved | formal proof |
-| cells | about 32,000 planned | 72,070 synthesized (frozen RTL, registers kept; 72,244 with the RTL change), 108,507 placed in run R22's ECO database with fill and diodes left out | synthesis, sign-off |
+| cells | about 32,000 planned | 72,232 synthesized (registers kept), 108,206 placed in the signed-off database with fill and diodes left out | synthesis, sign-off |
 | utilization at the floorplan | 52% | 52.01% (CI, 3e6b789) | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
-| scan chains | 8 within 5% | 1,763 flip-flops each, every chain shifts its pattern out (run R22); 1,763 and 1,764 with the RTL change (run R23) | scan-shift script, placement |
-| macro clock lead | 0.5 to 0.7 ns | 0.519 to 0.694 ns, 12 of 12, on run R22's ECO database, where register skew is 0.819 ns slow and 0.429 ns fast | skew script |
-| mutants caught | 85% of 30, 70% of 20 | 86.7% and 80% on the frozen RTL (run R22); 90% and 85% with the RTL change, on a clone of commit 6c42544 | sign-off |
-| coverage | 90% lines and branches | 99.5%, 99.4% (run R22) | sign-off |
-| power virus over workload | at least 1.3 | 1.35 (86.37 mW over 64.15 mW) on run R22's ECO database; an estimate, since the SRAMs have only a typical power model | power-ratio script |
-| global route overflow | none | 0 (runs R22 and R23) | runs |
-| detailed route | no violations | 0 router violations (runs R22 and R23); routing, DRC and LVS clean in sign-off (run R22) | runs, sign-off |
-| static IR drop at 1.25 times, each activity | 24 mV from the taps | 11.8 mV worst (memory BIST, VDD) on run R22's ECO database, from the ten taps; the chip's TopMetal2 drop adds to it | IR script |
-| memory BIST on all 12 macros | pass | pass on the RTL (bench, with stuck bits found in five macros) and on run R22's netlists (gate simulation in sign-off) | bench, sign-off |
+| scan chains | 8 within 5% | 1,763 and 1,764 flip-flops, every chain shifts its pattern out | scan-shift script, placement |
+| macro clock lead | 0.5 to 0.7 ns | 0.542 to 0.690 ns, 12 of 12; register skew 0.797 ns slow and 0.418 ns fast | skew script |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 85% | sign-off |
+| coverage | 90% lines and branches | 99.5%, 99.4% | sign-off |
+| power virus over workload | at least 1.3 | 1.35 (84.47 mW over 62.56 mW); an estimate, since the SRAMs have only a typical power model | power-ratio script |
+| global route overflow | none | 0 (runs R22, R23 and R24) | runs |
+| detailed route | no violations | 0 router violations; routing, antenna, DRC and LVS clean in sign-off | runs, sign-off |
+| static IR drop at 1.25 times, each activity | 24 mV from the taps | 11.8 mV worst (memory BIST, VSS), from the ten taps; the chip's TopMetal2 drop adds to it | IR script |
+| memory BIST on all 12 macros | pass | pass on the RTL (bench, with stuck bits found in five macros) and on the signed-off netlists (gate simulation in sign-off) | bench, sign-off |
 
 ## Building
 
