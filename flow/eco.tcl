@@ -116,6 +116,13 @@ remove_fillers
 global_route -start_incremental
 source flow/macro_clocks.tcl
 set trim_changes [trim_macro_clocks $input]
+# Removing the fillers is an edit that the estimator counts, and the repair
+# then stops (EST-0104) unless the whole design is estimated once more. A
+# trim that changed something has done so; otherwise it is done here, and the
+# extraction read again over it (run R25b's second round stopped there).
+if {!$trim_changes} {
+    read_extraction $input {}
+}
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
