@@ -174,9 +174,10 @@ if {[llength $removed]} {
 }
 
 # Hold repair can leave a few endpoints. Each data pin among them gets a
-# delay cell of its own in front of it, where its setup slack allows. Ports
-# and asynchronous resets are left as they are. The pins are listed first,
-# since the paths are gone once the timing changes.
+# delay cell of its own in front of it, the longest that its setup slack
+# allows: about 0.6 ns at the slow corner for the long cell and 0.25 ns for
+# the short one, at a light load. Ports and asynchronous resets are left as they are. The pins are
+# listed first, since the paths are gone once the timing changes.
 set hold_pins {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
     set pin [$path pin]
@@ -184,12 +185,23 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2
         lappend hold_pins [get_full_name $pin]
     }
 }
+# In run R25b the register port's request_wdata[2] scan data input ended the
+# first ECO round at -0.005 ns of test-mode hold at the fast corner, and the
+# second round's repair left it at -0.004 ns: the functional mode's crossing
+# bound leaves it 0.77 ns of setup slack, too little for the long cell.
+set delay_cells {{sg13g2_dlygate4sd3_1 1.0} {sg13g2_dlygate4sd1_1 0.5}}
 set index 0
 foreach name $hold_pins {
-    if {[get_property [get_pins $name] slack_max] < 1.0} continue
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name] \
-        -buffer_name ${stage}_hold_$index -net_name ${stage}_hold_$index
-    incr index
+    set slack [get_property [get_pins $name] slack_max]
+    foreach entry $delay_cells {
+        lassign $entry cell needed
+        if {$slack >= $needed} {
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+                -buffer_name ${stage}_hold_$index -net_name ${stage}_hold_$index
+            incr index
+            break
+        }
+    }
 }
 # Pins near the kit's slew limits get a buffer beside them (far_end.tcl).
 # This comes after the repairs, which judge the nets by their estimates, and
