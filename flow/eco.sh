@@ -12,7 +12,11 @@ openroad="openroad -exit -no_init"
 # setup and hold of the functional and test scenes, so that a round which
 # fixes test-mode hold counts even while functional setup stays the worst.
 # Between rounds of equal score, fewer open electrical items decide: antenna
-# violations and pins near the kit's slew limits, counted together.
+# violations and pins near the kit's slew limits, counted together. A round
+# whose route left violations is never taken over one whose route left none,
+# whatever its score: a short or a spacing fault cannot be signed off, and run
+# R25c's third round, which cleared the last three slew pins, left a short to
+# VSS on Metal5.
 score() {
     awk '$1 == "routed" {
         score = 0
@@ -31,6 +35,7 @@ input=$build/final
 best=""
 best_score=""
 best_antennas=""
+best_violations=""
 for round in $(seq 1 "$rounds"); do
     output=$build/eco_$round
     echo "eco round $round"
@@ -46,18 +51,22 @@ for round in $(seq 1 "$rounds"); do
     fi
     antennas=$(awk '$1 == "antenna" && $2 == "violations" { print $3 }' "$report")
     slew_pins=$(awk '/^slew pins near the kit.s limits/ { print $(NF - 1) }' "$report")
-    if [ -z "$antennas" ] || [ -z "$slew_pins" ]; then
-        echo "eco: no antenna or slew pin count in $report"
+    violations=$(awk '$1 == "router" && $2 == "violations" { print $3 }' "$report")
+    if [ -z "$antennas" ] || [ -z "$slew_pins" ] || ! [[ "$violations" =~ ^[0-9]+$ ]]; then
+        echo "eco: no antenna, slew pin or router violation count in $report"
         exit 1
     fi
     round_antennas=$((antennas + slew_pins))
+    routed_clean=$((violations == 0 ? 1 : 0))
     if [ -z "$best" ] || awk -v r="$round_score" -v b="$best_score" -v ra="$round_antennas" -v ba="$best_antennas" \
-        'BEGIN { exit !(r > b + 0.005 || (r > b - 0.005 && ra + 0 < ba + 0)) }'; then
+        -v rc="$routed_clean" -v bc="$((best_violations == 0 ? 1 : 0))" \
+        'BEGIN { exit !(rc > bc || (rc == bc && (r > b + 0.005 || (r > b - 0.005 && ra + 0 < ba + 0)))) }'; then
         best=$output
         best_score=$round_score
         best_antennas=$round_antennas
+        best_violations=$violations
     else
-        echo "eco: round $round gained nothing (score $round_score ns against $best_score ns)"
+        echo "eco: round $round gained nothing (score $round_score ns and $violations router violations against $best_score ns and $best_violations)"
         break
     fi
     if grep -qx "nets rerouted 0" "$report"; then
@@ -66,7 +75,7 @@ for round in $(seq 1 "$rounds"); do
     fi
     # A round with every figure met and nothing open leaves a further round
     # nothing to gain.
-    if awk -v r="$round_score" -v a="$round_antennas" 'BEGIN { exit !(r >= 0 && a == 0) }'; then
+    if awk -v r="$round_score" -v a="$round_antennas" -v v="$violations" 'BEGIN { exit !(r >= 0 && a == 0 && v == 0) }'; then
         echo "eco: round $round met every figure with nothing open"
         break
     fi
