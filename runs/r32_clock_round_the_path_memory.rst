@@ -124,7 +124,8 @@ Picture ``runs/r32_route.png`` is run R25b's final stage.
 
 The ECO loop started on the final database (15 threads). Its first round repaired hold before
 the route, but setup fell to -0.398 ns once the changed nets were routed, so the loop went on to a
-second round, which was stopped unfinished at the end of the session::
+second round, which ended with an error at its first repair (record Runs R25c and R25d: the ECO
+on the mended RTL)::
 
     eco_1: start slow setup 0.198 hold -0.219, ..., test_fast setup 3.369 hold -0.162, 846 slew and 708 capacitance violations
     eco_1: placed slow setup 0.185 hold 0.076, ..., test_fast setup 3.107 hold -0.003, 107 slew and 704 capacitance violations
@@ -135,11 +136,10 @@ second round, which was stopped unfinished at the end of the session::
     eco_1: antenna violations 0
 
 The first round rerouted 1,324 nets and made 3 macro clock changes; its antenna rounds went from
-40 to 4 to 0 nets. The paths behind the -0.398 ns (TNS -2.946 ns) were not read.
+40 to 4 to 0 nets. The paths behind the -0.398 ns (TNS -2.946 ns) are read in record Runs R25c
+and R25d.
 
-Not run
--------
+ECO and sign-off
+----------------
 
-The ECO's later rounds and sign-off have not been run on this RTL. The signed-off layout, run R24, is of the RTL before these
-changes.
-
+The ECO and sign-off of this database are in record Runs R25c and R25d: the ECO on the mended RTL.
