@@ -6,10 +6,10 @@ and the channel decoder on the south, with the card controller's register port, 
 scan ports on the west. Its ports and registers are specified in :doc:`interface`, and its
 floorplan, clocking and budgets in :doc:`specification`.
 
-The figures in these notes are those of run R24, the ECO database of commit 679ea11's loop on the
-RTL with the scheduler and combiner changes, judged at commit 567bd27. The tables are written by
-scripts from the build's views and checks, and each says so. Whether the block is signed off is
-stated under Known limitations.
+The figures in these notes are those of run R25d, the ECO database of commit 64865a5's loop on
+the RTL with the block record and burst age repairs, judged at commit 5a8ad36. The tables are
+written by scripts from the build's views and checks, and each says so. Whether the block is
+signed off is stated under Known limitations.
 
 Neighbors and pins
 ------------------
@@ -230,20 +230,22 @@ constraints are read without their input drivers and output loads, which the chi
 Known limitations
 -----------------
 
-The views and figures of these notes are those of release 1.0, and the RTL has changed since. A
-block record of release 1.0 can hold values that the next event added to or cleared from its
-context, a burst held by a stalled output for more than 2\ :sup:`20` cycles is written back
+The views and figures of these notes are those of run R25d, whose RTL mends four faults of release
+1.0: a block record of release 1.0 can hold values that the next event added to or cleared from
+its context, a burst held by a stalled output for more than 2\ :sup:`20` cycles is written back
 without the late flag and is not counted, MAX_CYCLES_8PSK and MAX_CYCLES_GMSK wrap after
 2\ :sup:`21` cycles instead of saturating, and a burst whose sender pauses more than 2\ :sup:`20`
-cycles inside it can be dispatched instead of dropped. The current RTL mends all four, but it is
-not yet laid out, and no views of it exist.
+cycles inside it can be dispatched instead of dropped.
 
-Release 1.0 is signed off. Run R24's ``make signoff`` at commit 567bd27 gave SIGNOFF PASS with 30
-checks passing and none open; four were not applicable (frozen, rebuilt, levels, faults). On its
-database every mode meets setup and hold at every corner (worst setup +0.121 ns, worst hold
-+0.051 ns), no pin is over a slew, capacitance or fanout limit, no net breaks an antenna rule, and
-DRC and LVS are clean. The one item that the sign-off configuration's pending list still carries
-is the descriptor ordering below, which no check measures.
+Run R25d's layout is not signed off. Its ``make signoff`` at commit 5a8ad36 has the clocks check open. On
+its database every mode meets setup and hold at every corner (worst setup +0.180 ns, worst hold
++0.031 ns), no pin is over a slew, capacitance or fanout limit, no net breaks an antenna rule, and
+the router left no violation. Two clock figures are open. In the memory BIST mode the register
+port's request register is clocked 0.526 ns before the core registers' mean at the slow corner,
+where sign-off allows 0.5 ns. Engine 0's path memory is clocked 0.416 ns ahead of the registers' mean at the slow corner, short
+of the planned 0.5 to 0.7 ns; its paths meet setup and hold with it. Release 1.0 is signed off (run
+R24, SIGNOFF PASS) but carries the four faults above. The sign-off configuration's pending list
+also carries the descriptor ordering below, which no check measures.
 
 The Liberty models are the block's timing without on-chip variation, since
 ``write_timing_model`` takes no derating. The chip should add the derated figures below as margin

@@ -116,10 +116,11 @@ remove_fillers
 global_route -start_incremental
 source flow/macro_clocks.tcl
 set trim_changes [trim_macro_clocks $input]
-# Removing the fillers is an edit that the estimator counts, and the repair
-# then stops (EST-0104) unless the whole design is estimated once more. A
-# trim that changed something has done so; otherwise it is done here, and the
-# extraction read again over it (run R25b's second round stopped there).
+# A round whose trim changed nothing estimates the whole design once more and
+# reads its extraction again. Without it, run R25b's second round stopped at
+# its first repair (EST-0104, inconsistent parasitics state), although the
+# trim had estimated the design and read the extraction before finding no
+# change; the edit that the estimator counted was not traced.
 if {!$trim_changes} {
     read_extraction $input {}
 }

@@ -704,6 +704,24 @@ Records of the runs that decided something follow the table.
      - 0
      - 0 router violations, 2 antenna nets
      - 1,917,394
+   * - Run R25c, the ECO on the mended RTL, with a short delay cell for hold
+     - run R25b's final database, 4c94f19's ECO (15 threads)
+     - ECO, three rounds: -0.426 ns, then +0.180 ns, then +0.177 ns with 1 router violation (a short to VSS), which the loop kept
+     - 0.177
+     - 0
+     - 0.030
+     - 0
+     - 1 router violation
+     - 1,927,858
+   * - Run R25d, the ECO loop keeps a round whose route is clean
+     - run R25b's final database, 64865a5's ECO (15 threads)
+     - ECO (round 2 of 3 kept); make signoff at 5a8ad36 running (26 checks passed, clocks open, drc not yet reported)
+     - 0.180
+     - 0
+     - 0.031
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 1,927,653
 
 
 .. toctree::
@@ -741,3 +759,4 @@ Records of the runs that decided something follow the table.
    r30_far_end_slews
    r31_release_database
    r32_clock_round_the_path_memory
+   r33_eco_on_the_mended_rtl

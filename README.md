@@ -14,15 +14,18 @@ The picture is the routed layout of release 1.0, run R23 at its final stage (com
 flow), drawn by the final stage's script: engine 0, the hub
 with its pin channels, and engines 1 and 2 from west to east, with the queue banks along the north
 edge and the combining banks along the south edge. The current RTL's layout, run R25b at its final
-stage, is [runs/r32_route.png](runs/r32_route.png). The specification is in
+stage, from which run R25d's ECO database comes, is [runs/r32_route.png](runs/r32_route.png). The specification is in
 [doc/](doc/index.rst): the block and its plan, the interface, the engine and combining chapters,
 the integration notes and the design review table. Run records are in [runs/](runs/index.rst).
 
 ## Status
 
-**The current RTL is not signed off.** Release 1.0 (tag `v1.0`, commit 567bd27) is signed off:
-run R24's `make signoff` gave SIGNOFF PASS with every project check passing. Since then the RTL
-has changed in three places, each with bench cases that fail before the change and pass after it:
+**The current RTL is laid out and judged, but not signed off.** Run R25d's `make signoff` at
+commit 5a8ad36 is running as this is written: 26 of its checks have passed, one (clocks) is open, and drc, goals, faults, levels and record have not reported yet. Release 1.0 (tag `v1.0`, commit 567bd27) stays the signed-off
+release: run R24's `make signoff` gave SIGNOFF PASS with every project check passing.
+
+Since release 1.0 the RTL has changed in three places, each with bench cases that fail before the
+change and pass after it:
 
 - the combiner takes no burst or drop while `soft_out` holds a block record that it has not yet
   read out of its context, so the next event's clear or additions no longer land in the record
@@ -33,22 +36,31 @@ has changed in three places, each with bench cases that fail before the change a
 - the intake counts a burst's age from its header, so a burst whose sender paused more than 2^20
   cycles inside it is dropped instead of dispatched (commit ceba2ce).
 
-The stage stamps now cover the wire parasitics of `flow/wire_rc.tcl` (commit 50de82f), so a refit
-of them reruns every stage from the floorplan on.
+The stage stamps cover the wire parasitics of `flow/wire_rc.tcl` (commit 50de82f), so a refit of
+them reruns every stage from the floorplan on. No ECO script or metal patch was made for release
+1.0's layout outside the flow, so none is kept for it: the current layout is a run of the flow.
 
-On the changed RTL the bench passes all 12 runs, with mutants at 90% and 85% and coverage at 99.5%
-of lines and 99.4% of branches (`signoff run --only lock,design,bench,mutants,coverage` at commit
-fc3d39f), and the proofs pass. Its layout is open. Run R25 (record Run R25: a clock wire round the
-path memory row) took it from an empty build folder through global routing, where two clock wires
-that cross engine 0's path memory row twice were routed round it and a clock gate's registers
-came out 2.1 ns late: setup -2.083 ns, hold -1.340 ns, overflow 39. The clock tree now feeds a
-buffer taken across a macro from its own side of it (commit 4a8a57f), and run R25b, run R25's
-placement taken on with that flow, ended global routing at setup +0.161 ns with no overflow and
-its final stage at setup +0.198 ns, hold -0.219 ns at scan data inputs, which the ECO repairs on
-extracted wires, 0 router violations and 2 antenna nets. The ECO's first round repaired hold
-(+0.036 ns) and the antenna nets but ended at -0.398 ns setup after its route, with one router
-violation, and its second round was stopped unfinished. The ECO and sign-off have not been
-completed on the changed RTL, and `signoff/pending` lists the checks that need its ECO database.
+The current layout is run R25b's final database (record Run R25: a clock wire round the path
+memory row) taken through the ECO loop in run R25d (record Runs R25c and R25d: the ECO on the
+mended RTL): setup +0.180 ns and hold +0.031 ns at the worst mode and corner on extracted wires,
+no overflow, 0 router violations and 0 antenna nets. Three ECO changes came before it: a round
+whose clock trim changed nothing estimates the design again, since run R25b's second round
+stopped at its repair (commit 05f7e5d); a hold pin with too little setup slack for the long delay
+cell gets a short one, since a register port scan input stayed 0.004 ns short of hold in the test
+modes (commit 4c94f19); and the loop never keeps a round whose route left violations, since run
+R25c's third round left a short to VSS (commit 64865a5).
+
+Open on the current layout, each a row of `signoff/pending` with its figure and cause:
+
+- sign-off's clocks check: in the memory BIST mode the register port's request register is
+  clocked 0.526 ns before the core registers' mean at the slow corner, where the limit is 0.5 ns
+  (3 of 295 port registers over);
+- the project's skew script: engine 0's path memory is clocked 0.416 ns ahead of the registers'
+  mean at the slow corner, outside the planned 0.5 to 0.7 ns (11 of 12 macros inside).
+
+Of the project's checks on the same database, the four-state reset check, the proofs, scan shift
+(8 chains of 1,766 and 1,767 flip-flops), flat timing of the three modes and the power ratio
+(1.34) pass, the skew script fails (above), and the IR script has not reported yet.
 
 `signoff/pending` also holds the descriptor ordering of design review item S1, which no check
 measures and whose remedy changes the architecture (see the integration notes, Known
@@ -73,45 +85,45 @@ commits, so the stamps held for the inputs that they covered and for it.
 |---|---|
 | specification, interface, engine and combining chapters, integration notes, design review | written |
 | reference model and generated vectors | bit-exact with the RTL on every bench run |
-| RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1; the scheduler's free-slot search and the combiner's response tag changed for setup (commits cd17fdc, c342867), each proved equal in function; block record order and burst ages mended (commit ceba2ce), laid out to the final stage (run R25b), not signed off |
+| RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1; the scheduler's free-slot search and the combiner's response tag changed for setup (commits cd17fdc, c342867), each proved equal in function; block record order and burst ages mended (commit ceba2ce), laid out through the ECO (run R25d), not signed off |
 | bench, mutants, coverage | pass on the current RTL (commit fc3d39f): 27 of 30 and 17 of 20 control mutants caught, 99.5% of lines and 99.4% of branches |
 | read-latency proof of the crossbar | passes (k-induction) |
 | floorplan, power grid, placement, scan stitching | current RTL, run R25: placement +0.322 ns, chains of 1,766 and 1,767 flip-flops; floorplan and scan checks pass in CI |
 | clock tree | current RTL, run R25: setup +0.190 ns, hold -0.026 ns slow and -0.040 ns fast before global routing, engine 0's path memory 0.409 ns early; release 1.0 (run R23): 12 of 12 macros 0.504 to 0.660 ns early |
 | global routing | current RTL: run R25 -2.083 ns, hold -1.340 ns, overflow 39; run R25b (commit 4a8a57f's clock tree) +0.161 ns, hold -0.232 ns, overflow 0 |
-| detailed routing, final stage, GDS, ECO | current RTL: run R25b's final stage +0.198 ns, hold -0.219 ns slow and -0.162 ns fast, 0 router violations, 2 antenna nets; ECO round 1 -0.398 ns, hold +0.036 ns, 1 router violation, round 2 stopped; release 1.0: run R24, two ECO rounds, +0.122 ns, hold +0.051 ns, 0 antenna nets |
-| sign-off of the routed database | release 1.0 only: run R24's `make signoff` (commit 567bd27), SIGNOFF PASS, 30 checks passing |
-| hand-off views | release 1.0 only: built from run R24's ECO database and read back with no problem; the integration notes' tables come from it |
+| detailed routing, final stage, GDS, ECO | current RTL: run R25b's final stage +0.198 ns, hold -0.219 ns slow and -0.162 ns fast, 0 router violations, 2 antenna nets; run R25d's ECO (round 2 of 3 kept) +0.180 ns, hold +0.031 ns, 0 router violations, 0 antenna nets; release 1.0: run R24, two ECO rounds, +0.122 ns, hold +0.051 ns, 0 antenna nets |
+| sign-off of the routed database | current RTL: run R25d's `make signoff` (commit 5a8ad36), running: 26 checks passed, clocks open, drc, goals, faults, levels and record not yet reported; release 1.0: run R24's `make signoff` (commit 567bd27), SIGNOFF PASS, 30 checks passing |
+| hand-off views | current RTL: built from run R25d's ECO database (commit 5a8ad36) and read back, 14 views, 0 problems; the integration notes' tables come from it |
 
 ## Targets and measured results
 
-The bench figures, mutants and coverage are of the current RTL (`signoff run --only
-lock,design,bench,mutants,coverage` at commit fc3d39f), and `bash .ci/run` passed on a clean
-checkout of commit fc3d39f with `THREADS=2` and an empty home folder in 31 minutes, beside a flow
-run on the same machine. The layout figures are of release 1.0, from run R24's `make signoff` at
-commit 567bd27 and the project's checks that it ran, unless a row names another run; the current
-RTL has not been laid out past global routing (Status). Of the mutants, the three that survive
-change nothing at the ports (record Runs R22 and R23 on routed wires).
+The figures are of the current RTL and its layout, run R25d's ECO database, from its `make
+signoff` at commit 5a8ad36 and the project's checks that it ran, unless a row names another run;
+release 1.0's figures (run R24, commit 567bd27) stand beside them where they differ. `bash
+.ci/run` passed on a clean checkout of commit fc3d39f with `THREADS=2` and an empty home folder in
+31 minutes, beside a flow run on the same machine; later commits change the flow from the clock
+tree on, which CI does not run, and the records. Of the mutants, the three that survive change
+nothing at the ports (record Runs R22 and R23 on routed wires).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 117 MHz (8.547 ns) | release 1.0: setup +0.121 ns, every mode and corner met; current RTL: open, global route of run R25 -2.083 ns | sign-off, runs |
-| hold | met at slow and fast | release 1.0: worst +0.051 ns, every mode met; current RTL: open | sign-off |
+| clock | 117 MHz (8.547 ns) | setup +0.178 ns, every mode and corner met (release 1.0: +0.121 ns) | sign-off |
+| hold | met at slow and fast | worst +0.031 ns (shift and memory BIST, fast corner), every mode met (release 1.0: +0.051 ns) | sign-off |
 | cycles per 8PSK burst | at most 5,400 | 4,327 | bench, workload |
 | bursts of the measured frame finished in time | at least 256 | 256 | bench, workload |
 | missed deadlines | 0 | 0 | bench, workload |
 | read latency without contention | at most 5 cycles | 3 cycles, proved | formal proof |
-| cells | about 32,000 planned | 73,120 synthesized (registers kept, current RTL); 108,206 placed in the signed-off database of release 1.0 with fill and diodes left out | synthesis, sign-off |
+| cells | about 32,000 planned | 73,120 synthesized (registers kept); 108,464 in the ECO database of run R25d with fill left out | synthesis, ECO |
 | utilization at the floorplan | 52% | 52.01% (CI, 3e6b789) | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
-| scan chains | 8 within 5% | current RTL: 1,766 and 1,767 flip-flops at placement (run R25); release 1.0: 1,763 and 1,764, every chain shifts its pattern out | scan-shift script, placement |
-| macro clock lead | 0.5 to 0.7 ns | 0.542 to 0.690 ns, 12 of 12; register skew 0.797 ns slow and 0.418 ns fast | skew script |
-| mutants caught | 85% of 30, 70% of 20 | 90% and 85% (current RTL) | sign-off |
-| coverage | 90% lines and branches | 99.5%, 99.4% (current RTL) | sign-off |
-| power virus over workload | at least 1.3 | 1.35 (84.47 mW over 62.56 mW); an estimate, since the SRAMs have only a typical power model | power-ratio script |
-| global route overflow | none | release 1.0: 0 (runs R22, R23 and R24); current RTL: 39 (run R25); 0 (run R25b) | runs |
-| detailed route | no violations | 0 router violations; routing, antenna, DRC and LVS clean in sign-off | runs, sign-off |
-| static IR drop at 1.25 times, each activity | 24 mV from the taps | 11.8 mV worst (memory BIST, VSS), from the ten taps; the chip's TopMetal2 drop adds to it | IR script |
+| scan chains | 8 within 5% | 1,766 and 1,767 flip-flops, every chain shifts its pattern out | scan-shift script |
+| macro clock lead | 0.5 to 0.7 ns | open: 0.416 to 0.696 ns, 11 of 12 (engine 0's path memory 0.416 ns); register skew 1.141 ns slow and 0.544 ns fast (release 1.0: 0.542 to 0.690 ns, 12 of 12) | skew script |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 85% | sign-off (fc3d39f) |
+| coverage | 90% lines and branches | 99.5%, 99.4% | sign-off (fc3d39f) |
+| power virus over workload | at least 1.3 | 1.34 (85.39 mW over 63.50 mW; release 1.0: 1.35); an estimate, since the SRAMs have only a typical power model | power-ratio script |
+| global route overflow | none | 0 (run R25b); run R25 had 39 before the clock tree's fix | runs |
+| detailed route | no violations | 0 router violations; routing, antenna and LVS clean in sign-off, DRC not yet reported | runs, sign-off |
+| static IR drop at 1.25 times, each activity | 24 mV from the taps | not yet reported on run R25d (release 1.0: 11.8 mV worst, memory BIST, VSS, from the ten taps; the chip's TopMetal2 drop adds to it) | IR script |
 | memory BIST on all 12 macros | pass | pass on the RTL (bench, with stuck bits found in five macros) and on the signed-off netlists (gate simulation in sign-off) | bench, sign-off |
 
 ## Building
