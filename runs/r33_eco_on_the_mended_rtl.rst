@@ -156,7 +156,9 @@ fails::
 Engine 0's path memory branch hangs on its clock gate's output with no stage that the ECO's trim
 could remove (0.409 ns at the clock tree, about 0.42 ns in each ECO round). The power ratio is
 1.34 (85.39 mW over 63.50 mW), scan shift, flat timing and the four-state check pass, and the IR
-script has not reported.
+script passes: 10.7 mV worst at 1.25 times each run's power (memory BIST, VSS), 8.1 mV in the
+power-virus run, against 24 mV. Picture ``runs/r33_power_virus_drop.png`` is the power-virus run's
+drop map at 1.25 times, drawn by the IR script.
 
 Not run
 -------

@@ -60,7 +60,8 @@ Open on the current layout, each a row of `signoff/pending` with its figure and 
 
 Of the project's checks on the same database, the four-state reset check, the proofs, scan shift
 (8 chains of 1,766 and 1,767 flip-flops), flat timing of the three modes and the power ratio
-(1.34) pass, the skew script fails (above), and the IR script has not reported yet.
+(1.34) pass, the IR script passes (10.7 mV worst at 1.25 times each run's power, 24 mV allowed), and the
+skew script fails (above).
 
 `signoff/pending` also holds the descriptor ordering of design review item S1, which no check
 measures and whose remedy changes the architecture (see the integration notes, Known
@@ -123,7 +124,7 @@ nothing at the ports (record Runs R22 and R23 on routed wires).
 | power virus over workload | at least 1.3 | 1.34 (85.39 mW over 63.50 mW; release 1.0: 1.35); an estimate, since the SRAMs have only a typical power model | power-ratio script |
 | global route overflow | none | 0 (run R25b); run R25 had 39 before the clock tree's fix | runs |
 | detailed route | no violations | 0 router violations; routing, antenna and LVS clean in sign-off, DRC not yet reported | runs, sign-off |
-| static IR drop at 1.25 times, each activity | 24 mV from the taps | not yet reported on run R25d (release 1.0: 11.8 mV worst, memory BIST, VSS, from the ten taps; the chip's TopMetal2 drop adds to it) | IR script |
+| static IR drop at 1.25 times, each activity | 24 mV from the taps | 10.7 mV worst (memory BIST, VSS), from the ten taps; the chip's TopMetal2 drop adds to it (release 1.0: 11.8 mV) | IR script |
 | memory BIST on all 12 macros | pass | pass on the RTL (bench, with stuck bits found in five macros) and on the signed-off netlists (gate simulation in sign-off) | bench, sign-off |
 
 ## Building
