@@ -237,7 +237,7 @@ without the late flag and is not counted, MAX_CYCLES_8PSK and MAX_CYCLES_GMSK wr
 2\ :sup:`21` cycles instead of saturating, and a burst whose sender pauses more than 2\ :sup:`20`
 cycles inside it can be dispatched instead of dropped.
 
-Run R25d's layout is not signed off. Its ``make signoff`` at commit 5a8ad36 has the clocks check open. On
+Run R25d's layout is not signed off. Its ``make signoff`` at commit 5a8ad36 gave SIGNOFF OPEN: 29 checks passed, among them DRC, LVS and IR drop, and the clocks check is open. On
 its database every mode meets setup and hold at every corner (worst setup +0.180 ns, worst hold
 +0.031 ns), no pin is over a slew, capacitance or fanout limit, no net breaks an antenna rule, and
 the router left no violation. Two clock figures are open. In the memory BIST mode the register

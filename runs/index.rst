@@ -715,7 +715,7 @@ Records of the runs that decided something follow the table.
      - 1,927,858
    * - Run R25d, the ECO loop keeps a round whose route is clean
      - run R25b's final database, 64865a5's ECO (15 threads)
-     - ECO (round 2 of 3 kept); make signoff at 5a8ad36 running (26 checks passed, clocks open, drc not yet reported)
+     - ECO (round 2 of 3 kept); make signoff at 5a8ad36: SIGNOFF OPEN, 29 checks passing, clocks open; skew script fails
      - 0.180
      - 0
      - 0.031

@@ -146,10 +146,14 @@ port would cost hold at its scan inputs, which are timed from the core clock's a
 ``scan_in[4]`` to ``request_wdata[6]/SCD`` holds by +0.031 ns at the fast corner, the block's
 worst.
 
-``make signoff THREADS=12`` at commit 5a8ad36, on run R25d's ECO database, is running as this is
-written. Of sign-off's checks, 26 have passed, clocks is open with the item above, and drc,
-goals, faults, levels and record have not reported. Of the project's checks, the skew script
-fails::
+``make signoff THREADS=12`` at commit 5a8ad36, on run R25d's ECO database, ended::
+
+    SIGNOFF OPEN eqp (not signed off): 29 passed; open: clocks; not applicable: frozen, rebuilt, levels, faults
+
+DRC passed with 0 violations (97 minutes), and LVS, IR, gate simulation, equivalence, mutants
+(90% and 85%) and record passed; clocks failed on the item above only, which its pending row
+names. Sign-off's worst setup is +0.178 ns (functional, slow) and its worst hold +0.031 ns (shift
+and memory BIST, fast). Of the project's checks, the skew script fails, so the target fails::
 
     slow: macro clock lead 0.416 ns, outside 0.5 to 0.7 ns at g_engine[0].u_engine.u_trellis.u_path_memory.u_sram.u_macro/A_CLK
 

@@ -21,7 +21,7 @@ the integration notes and the design review table. Run records are in [runs/](ru
 ## Status
 
 **The current RTL is laid out and judged, but not signed off.** Run R25d's `make signoff` at
-commit 5a8ad36 is running as this is written: 26 of its checks have passed, one (clocks) is open, and drc, goals, faults, levels and record have not reported yet. Release 1.0 (tag `v1.0`, commit 567bd27) stays the signed-off
+commit 5a8ad36 gave SIGNOFF OPEN: 29 checks passed (among them slack, electrical, routing, antenna, DRC, LVS, IR, gate simulation, equivalence and record), clocks is open on its pending row, and four were not applicable (frozen, rebuilt, levels, faults). The target failed, since the project's skew script failed. Release 1.0 (tag `v1.0`, commit 567bd27) stays the signed-off
 release: run R24's `make signoff` gave SIGNOFF PASS with every project check passing.
 
 Since release 1.0 the RTL has changed in three places, each with bench cases that fail before the
@@ -42,13 +42,15 @@ them reruns every stage from the floorplan on. No ECO script or metal patch was 
 
 The current layout is run R25b's final database (record Run R25: a clock wire round the path
 memory row) taken through the ECO loop in run R25d (record Runs R25c and R25d: the ECO on the
-mended RTL): setup +0.180 ns and hold +0.031 ns at the worst mode and corner on extracted wires,
-no overflow, 0 router violations and 0 antenna nets. Three ECO changes came before it: a round
+mended RTL): setup +0.178 ns and hold +0.031 ns at the worst mode and corner in sign-off, no
+overflow, 0 router violations and 0 antenna nets. Three ECO changes came before it: a round
 whose clock trim changed nothing estimates the design again, since run R25b's second round
 stopped at its repair (commit 05f7e5d); a hold pin with too little setup slack for the long delay
 cell gets a short one, since a register port scan input stayed 0.004 ns short of hold in the test
 modes (commit 4c94f19); and the loop never keeps a round whose route left violations, since run
-R25c's third round left a short to VSS (commit 64865a5).
+R25c's third round left a short to VSS (commit 64865a5). After the sign-off commit, commit cd4e2b7
+changed only a comment in `flow/eco.tcl`; since the stamps hash content, a build at a later
+commit in the same folder runs the ECO loop again, and that rerun has not been made.
 
 Open on the current layout, each a row of `signoff/pending` with its figure and cause:
 
@@ -93,7 +95,7 @@ commits, so the stamps held for the inputs that they covered and for it.
 | clock tree | current RTL, run R25: setup +0.190 ns, hold -0.026 ns slow and -0.040 ns fast before global routing, engine 0's path memory 0.409 ns early; release 1.0 (run R23): 12 of 12 macros 0.504 to 0.660 ns early |
 | global routing | current RTL: run R25 -2.083 ns, hold -1.340 ns, overflow 39; run R25b (commit 4a8a57f's clock tree) +0.161 ns, hold -0.232 ns, overflow 0 |
 | detailed routing, final stage, GDS, ECO | current RTL: run R25b's final stage +0.198 ns, hold -0.219 ns slow and -0.162 ns fast, 0 router violations, 2 antenna nets; run R25d's ECO (round 2 of 3 kept) +0.180 ns, hold +0.031 ns, 0 router violations, 0 antenna nets; release 1.0: run R24, two ECO rounds, +0.122 ns, hold +0.051 ns, 0 antenna nets |
-| sign-off of the routed database | current RTL: run R25d's `make signoff` (commit 5a8ad36), running: 26 checks passed, clocks open, drc, goals, faults, levels and record not yet reported; release 1.0: run R24's `make signoff` (commit 567bd27), SIGNOFF PASS, 30 checks passing |
+| sign-off of the routed database | current RTL: run R25d's `make signoff` (commit 5a8ad36), SIGNOFF OPEN, 29 checks passing, clocks open; release 1.0: run R24's `make signoff` (commit 567bd27), SIGNOFF PASS, 30 checks passing |
 | hand-off views | current RTL: built from run R25d's ECO database (commit 5a8ad36) and read back, 14 views, 0 problems; the integration notes' tables come from it |
 
 ## Targets and measured results
@@ -119,11 +121,11 @@ nothing at the ports (record Runs R22 and R23 on routed wires).
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
 | scan chains | 8 within 5% | 1,766 and 1,767 flip-flops, every chain shifts its pattern out | scan-shift script |
 | macro clock lead | 0.5 to 0.7 ns | open: 0.416 to 0.696 ns, 11 of 12 (engine 0's path memory 0.416 ns); register skew 1.141 ns slow and 0.544 ns fast (release 1.0: 0.542 to 0.690 ns, 12 of 12) | skew script |
-| mutants caught | 85% of 30, 70% of 20 | 90% and 85% | sign-off (fc3d39f) |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 85% | sign-off |
 | coverage | 90% lines and branches | 99.5%, 99.4% | sign-off (fc3d39f) |
 | power virus over workload | at least 1.3 | 1.34 (85.39 mW over 63.50 mW; release 1.0: 1.35); an estimate, since the SRAMs have only a typical power model | power-ratio script |
 | global route overflow | none | 0 (run R25b); run R25 had 39 before the clock tree's fix | runs |
-| detailed route | no violations | 0 router violations; routing, antenna and LVS clean in sign-off, DRC not yet reported | runs, sign-off |
+| detailed route | no violations | 0 router violations; routing, antenna, DRC and LVS clean in sign-off | runs, sign-off |
 | static IR drop at 1.25 times, each activity | 24 mV from the taps | 10.7 mV worst (memory BIST, VSS), from the ten taps; the chip's TopMetal2 drop adds to it (release 1.0: 11.8 mV) | IR script |
 | memory BIST on all 12 macros | pass | pass on the RTL (bench, with stuck bits found in five macros) and on the signed-off netlists (gate simulation in sign-off) | bench, sign-off |
 
