@@ -109,7 +109,7 @@ gds: final
 # The ECO is a loop of repair, route and extraction rounds on the final
 # database, and streams its own GDS.
 eco: final
-	$(call stage,eco,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef $(BACK_END) flow/routing.tcl flow/eco.tcl flow/far_end.tcl flow/macro_clocks.tcl flow/eco.sh,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def,bash flow/eco.sh)
+	$(call stage,eco,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef $(BACK_END) flow/routing.tcl flow/eco.tcl flow/far_end.tcl flow/macro_clocks.tcl flow/eco_clocks.tcl flow/eco.sh,$(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.def,bash flow/eco.sh)
 	$(call stage,eco_gds,$(BUILD_DIR)/eco.def flow/gds.py,$(BUILD_DIR)/eco.gds,GDS_STAGE=eco klayout -zz -r flow/gds.py)
 	@cat $(BUILD_DIR)/reports/eco.txt
 

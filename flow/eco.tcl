@@ -115,6 +115,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 source flow/macro_clocks.tcl
+source flow/eco_clocks.tcl
+# The gate copies and the register port's balance are measured on the design
+# as loaded, before the trim.
+set clock_nets [eco_clock_moves $input $stage]
 set trim_changes [trim_macro_clocks $input]
 # A round whose trim changed nothing estimates the whole design once more and
 # reads its extraction again. Without it, run R25b's second round stopped at
@@ -299,7 +303,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
 set far_routed [dict size [far_end_pins]]
 write_stage_report $stage [list $start $placed [report_scenes $stage routed] \
-    "macro clock changes $trim_changes" "nets rerouted [llength $touched]" "hold buffers removed for setup [llength $removed]" "hold delay cells $index" \
+    "macro clock changes $trim_changes" "clock moves [llength $clock_nets] nets" "nets rerouted [llength $touched]" "hold buffers removed for setup [llength $removed]" "hold delay cells $index" \
     "far-end buffers $far_buffers, pins left for their setup slack $far_left" \
     "slew pins near the kit's limits $far_start before and $far_routed after" \
     "router violations $violations" "antenna violations $antennas"]
