@@ -232,7 +232,7 @@ and 15 at GMSK. The last data beat holds four values and four zeros.
    * - 15
      - Combined, the burst was added
    * - 16
-     - Mismatch, a GMSK burst against a descriptor
+     - Mismatch, a GMSK burst against a descriptor at a position not yet seen
    * - 31:17
      - 0
 
@@ -299,7 +299,7 @@ Hazards
    * - A burst is lost
      - Its position stays unseen and the block closes at its last position. A block whose last burst
        is lost does not close, and the descriptor stays armed until it is written again.
-   * - A GMSK burst matches an 8PSK descriptor
+   * - A GMSK burst matches an 8PSK descriptor at a position not yet seen
      - Nothing is added. The position is seen, the mismatch is counted and flagged.
    * - A context in use is freed
      - Only the used bit is cleared. Descriptors that name the context go on adding into it and send

@@ -267,7 +267,8 @@ The core's reset synchronizer releases the core at the second rising edge of ``c
 
 The first beat after a burst or a drop is taken as a header. It waits, with ``s_axis_tready`` at 0,
 until a slot is free, whatever it holds.
-``s_axis_tready`` can also be 0 on any beat while an earlier sample beat waits for its queue bank.
+``s_axis_tready`` can also be 0 on any beat while an earlier beat waits for its queue bank, and for one
+cycle on beat 3 of a burst whose header directly follows the last beat of the burst before it.
 
 Soft values
 -----------
@@ -325,7 +326,7 @@ values and 4 zeros) or 15 for GMSK (the last with 4 values and 4 zeros).
    * - [15]
      - Combined: matched an armed descriptor and was added into its contexts
    * - [16]
-     - Mismatch: detected as GMSK against the 8PSK MCS of its descriptor
+     - Mismatch: detected as GMSK against the 8PSK MCS of its descriptor at a position not yet seen
    * - [31:17]
      - 0
 
@@ -456,7 +457,8 @@ Bits that a register's table does not define read 0, and writes to them are igno
      - MISMATCHES
      - WC
      - 0
-     - Bursts detected as GMSK against an 8PSK descriptor, 16 bits, saturating
+     - Bursts detected as GMSK against an 8PSK descriptor at a position not yet seen, 16 bits,
+       saturating
    * - 0x0100 + 4d
      - DESC[d]
      - RW
@@ -505,7 +507,7 @@ cycles of ``clk_reg``.
    * - 2
      - A burst is written back after its deadline
    * - 3
-     - A burst is detected as GMSK against an 8PSK descriptor
+     - A burst at a position not yet seen is detected as GMSK against an 8PSK descriptor
    * - 4
      - A descriptor write is refused as bad
    * - 5
