@@ -343,8 +343,11 @@ the band, east and west. Leaf clusters have at most 8 sinks, the fanout limit of
 Macro clock pins are taken from the trunk ahead of the registers, 0.5 to 0.7 ns early. This gives
 the 512x64 read path more time and meets the macros' input hold (up to 0.98 ns on ``A_DIN`` at the
 slow corner) with little padding. Each macro's branch of delay stages is sized with the tree on
-placement estimates and trimmed again on the routed extraction by every ECO session.
-``clk_reg`` and ``tck`` have small trees in the control group.
+placement estimates and trimmed again on the routed extraction by every ECO session. A macro
+behind a clock gate whose branch falls short of the window on the gate's output gets a copy of
+the gate of its own, clocked from further up the tree.
+``clk_reg`` and ``tck`` have small trees in the control group. In the register port's tree, a
+branch that no clock gate drives gets a delay cell that brings it to the port's mean arrival.
 
 Unit-level clock gates are ``clock_gate`` instances on ``sg13g2_slgcp_1``, one for each engine, the
 combiner, ``soft_out``, the intake, ``mbist`` and each bank port. Register-level gates are inferred
