@@ -6,8 +6,8 @@ and the channel decoder on the south, with the card controller's register port, 
 scan ports on the west. Its ports and registers are specified in :doc:`interface`, and its
 floorplan, clocking and budgets in :doc:`specification`.
 
-The figures in these notes are those of run R25d, the ECO database of commit 64865a5's loop on
-the RTL with the block record and burst age repairs, judged at commit 5a8ad36. The tables are
+The figures in these notes are those of run R25e, the ECO database of commit adca06e's loop on
+the RTL with the block record and burst age repairs, signed off at commit 256ec93. The tables are
 written by scripts from the build's views and checks, and each says so. Whether the block is
 signed off is stated under Known limitations.
 
@@ -230,22 +230,18 @@ constraints are read without their input drivers and output loads, which the chi
 Known limitations
 -----------------
 
-The views and figures of these notes are those of run R25d, whose RTL mends four faults of release
+The views and figures of these notes are those of run R25e, whose RTL mends four faults of release
 1.0: a block record of release 1.0 can hold values that the next event added to or cleared from
 its context, a burst held by a stalled output for more than 2\ :sup:`20` cycles is written back
 without the late flag and is not counted, MAX_CYCLES_8PSK and MAX_CYCLES_GMSK wrap after
 2\ :sup:`21` cycles instead of saturating, and a burst whose sender pauses more than 2\ :sup:`20`
 cycles inside it can be dispatched instead of dropped.
 
-Run R25d's layout is not signed off. Its ``make signoff`` at commit 5a8ad36 gave SIGNOFF OPEN: 29 checks passed, among them DRC, LVS and IR drop, and the clocks check is open. On
-its database every mode meets setup and hold at every corner (worst setup +0.180 ns, worst hold
-+0.031 ns), no pin is over a slew, capacitance or fanout limit, no net breaks an antenna rule, and
-the router left no violation. Two clock figures are open. In the memory BIST mode the register
-port's request register is clocked 0.526 ns before the core registers' mean at the slow corner,
-where sign-off allows 0.5 ns. Engine 0's path memory is clocked 0.416 ns ahead of the registers' mean at the slow corner, short
-of the planned 0.5 to 0.7 ns; its paths meet setup and hold with it. Release 1.0 is signed off (run
-R24, SIGNOFF PASS) but carries the four faults above. The sign-off configuration's pending list
-also carries the descriptor ordering below, which no check measures.
+Run R25e's layout is signed off: its ``make signoff`` at commit 256ec93 gave SIGNOFF PASS, and
+every check of the project's own passed. On its database every mode meets setup and hold at
+every corner (worst setup +0.179 ns, worst hold +0.042 ns), no pin is over a slew, capacitance
+or fanout limit, no net breaks an antenna rule, and the router left no violation. The sign-off
+configuration's pending list carries the descriptor ordering below, which no check measures.
 
 The Liberty models are the block's timing without on-chip variation, since
 ``write_timing_model`` takes no derating. The chip should add the derated figures below as margin

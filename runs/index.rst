@@ -722,6 +722,15 @@ Records of the runs that decided something follow the table.
      - 0
      - 0 router violations, 0 antenna nets
      - 1,927,653
+   * - Run R25e, a macro's own clock gate and the register port's early branch, in the ECO
+     - run R25b's final database, adca06e's ECO (15 threads)
+     - ECO (round 3 of 3 kept); make signoff at 256ec93: SIGNOFF PASS, every project check passing
+     - 0.180
+     - 0
+     - 0.043
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 1,927,553
 
 
 .. toctree::
@@ -760,3 +769,4 @@ Records of the runs that decided something follow the table.
    r31_release_database
    r32_clock_round_the_path_memory
    r33_eco_on_the_mended_rtl
+   r34_eco_clock_moves
