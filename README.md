@@ -72,7 +72,8 @@ limitations).
 Tag `v1.1`, commit 256ec93: release 1.0's contents with the three RTL changes above, the ECO's
 clock moves, and the specification's wording of the intake's ready rule and the mismatch rows.
 Verdict: SIGNOFF PASS (run R25e's `make signoff` at commit 256ec93), every project check passing.
-Open at the release: design review item S1, as in release 1.0.
+Open at the release: design review item S1, as in release 1.0. `signoff run --release` was not
+run for it: its bars allow nothing open, and item S1 is a row of the pending list.
 
 Run R25e is not a build from an empty folder: run R25's synthesis to placement (10 threads), run
 R25b's clock tree to final stage (15 threads, commit 4a8a57f's flow) and run R25e's ECO (15
