@@ -48,15 +48,14 @@ The current layout is run R25b's final database (record Run R25: a clock wire ro
 memory row) taken through the ECO loop of commit adca06e in run R25e (record Run R25e: a macro's
 own clock gate and the register port's early branch, in the ECO): setup +0.179 ns and hold
 +0.042 ns at the worst mode and corner in sign-off, no overflow, 0 router violations and 0
-antenna nets. Each ECO session now makes two clock moves before the macro clock trim: a macro
-behind a clock gate that leads the registers' mean by less than 0.5 ns gets a copy of its gate,
-clocked from further up the tree (engine 0's path memory, 0.416 ns early in run R25d, is 0.650
-ns early), and a branch of the register port's tree more than 0.15 ns before the port's mean gets
-a delay cell (the port's ungated branch, whose request register was 0.526 ns before the core mean
-in memory BIST, where sign-off allows 0.5 ns). Earlier ECO changes: a round whose clock trim
-changed nothing estimates the design again (commit 05f7e5d), a hold pin with too little setup
-slack for the long delay cell gets a short one (commit 4c94f19), and the loop never keeps a round
-whose route left violations (commit 64865a5).
+antenna nets. Each ECO session makes two clock moves before the macro clock trim: a macro behind
+a clock gate that leads the registers' mean by less than 0.5 ns gets a copy of its gate, clocked
+from further up the tree (engine 0's path memory, 0.650 ns early on its copy), and a branch of the
+register port's tree more than 0.15 ns before the port's mean gets a delay cell (the port's
+ungated branch: its request, ready and acknowledge flags and its synchronizers). A round whose
+clock trim changed nothing estimates the design again, a hold pin with too little setup slack for
+the long delay cell gets a short one, and the loop never keeps a round whose route left
+violations.
 
 Figures of record: setup and hold from sign-off; the project's checks from the same run: scan
 shift (8 chains of 1,766 and 1,767 flip-flops), 12 of 12 macros 0.583 to 0.692 ns early, power
