@@ -113,9 +113,8 @@ commits, so the stamps held for the inputs that they covered and for it.
 The figures are of the current RTL and its layout, run R25e's ECO database, from its `make
 signoff` at commit 256ec93 and the project's checks that it ran, unless a row names another run;
 release 1.0's figures (run R24, commit 567bd27) stand beside them where they differ. `bash
-.ci/run` passed on a clean checkout of commit fc3d39f with `THREADS=2` and an empty home folder in
-31 minutes, beside a flow run on the same machine; later commits change the flow from the clock
-tree on, which CI does not run, and the records. Of the mutants, the three that survive change
+.ci/run` passed on a clean checkout of commit 595c41f with `THREADS=8` and an empty home folder in
+34 minutes; the later commits change only the README. Of the mutants, the three that survive change
 nothing at the ports (record Runs R22 and R23 on routed wires).
 
 | target | specification | measured | source |
