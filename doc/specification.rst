@@ -35,11 +35,11 @@ writes a stream descriptor that names carrier, timeslot, MCS and, for each RLC b
 block (two at MCS-7 to MCS-9), its puncturing scheme and one of 16 contexts. A burst whose carrier
 and timeslot match an armed descriptor is also de-interleaved and de-punctured by the combiner and
 added, saturating, into its contexts. The burst's place in the radio block is the burst position
-carried in its header, so a lost burst adds nothing and shifts no later burst. A burst detected as
-GMSK against an 8PSK MCS adds nothing, marks its position as seen and is flagged in its burst
-record. A context keeps its values for later retransmissions. It is cleared only when a descriptor
-opens it for a new block, and the controller frees it by a register write once it is no longer
-needed. When the last burst position of an RLC block
+carried in its header, so a lost burst adds nothing and shifts no later burst. A burst at a position
+not yet seen that is detected as GMSK against an 8PSK MCS adds nothing, marks its position as seen
+and is flagged in its burst record. A context keeps its values for later retransmissions. It is
+cleared only when a descriptor opens it for a new block, and the controller frees it by a register
+write once it is no longer needed. When the last burst position of an RLC block
 has been seen (added, dropped or mismatched), the context leaves as a block record in mother-code
 order (1,836 values, 230 beats at MCS-9). A slot is freed when both the combiner and the output
 stage are done with it.
