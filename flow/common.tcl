@@ -66,10 +66,9 @@ proc read_constraints {sdc} {
 # The flow times the functional mode as sign-off does, with scan_en held at 0.
 # The scan inputs' hold checks stay timed under that constant (the scan data
 # pins keep their checks), so shift paths still get hold repair. With scan_en
-# left free, its fanout to every scan enable and clock gate was timed too,
-# paths that no mode signs off: on run R19b's final database they were 126 of
-# 134 failing setup endpoints (-0.751 ns against -0.460 ns with scan_en at 0)
-# and took the repairs' passes from the real ones.
+# left free, its fanout to every scan enable and clock gate is timed too,
+# paths that no mode signs off, which then make up most of the failing setup
+# endpoints and take the repairs' passes from the real ones.
 proc read_flow_constraints {} {
     read_constraints constraints/func.sdc
 }

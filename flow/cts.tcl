@@ -140,9 +140,9 @@ proc pins_centre {pins} {
 
 # clock gate copies
 # A clock gate's registers lie where their data takes them, and one gate's
-# registers spread over up to 2,644 um of the band (run R14's placement). The
-# tree builder then strings a few of them on each leaf, and a leaf's wire ran
-# 636 um along the path memories' row. Each gate whose registers lie in more
+# registers can spread over thousands of um of the band. The tree builder
+# then strings a few of them on each leaf, and a leaf's wire runs hundreds of
+# um along the path memories' row. Each gate whose registers lie in more
 # than one tap's part of the band, or on both sides of the trunk, gets a copy
 # for each further part, with the same clock, enable and test enable, at the
 # centre of that part's registers; the gate itself moves to the centre of the
@@ -344,10 +344,9 @@ proc macro_between {macros x y other_y} {
 
 # A buffer taken across a macro is fed from the nearest net up its tree whose
 # driver lies on its own side, so that the clock crosses the macro once. Fed
-# from its old input, a leaf copy above engine 0's path memory took its clock
-# from a buffer below it, which took its own from above: both wires went round
-# the memory row, 0.64 and 0.68 pF, and a clock gate's registers came out
-# 2.1 ns late at global routing (run R25).
+# from its old input, a copy above a path memory can take its clock from a
+# buffer below it, which takes its own from above: both wires go round the
+# memory row, and the registers below them come out nanoseconds late.
 proc feed_from_own_side {input macros} {
     lassign [$input getAvgXY] found x y
     set net [$input getNet]
@@ -378,9 +377,8 @@ proc feed_from_own_side {input macros} {
 }
 
 # The tree builder clusters sinks by distance alone, so that one leaf buffer
-# above the path memories' row also clocked registers below it, and its wire
-# went round the memory: 631 ps of clock slew at the typical corner against
-# 150 ps at 31 registers of the crossbar's response data (run R12b). The sinks
+# above the path memories' row also clocks registers below it, and its wire
+# goes round the memory, with several times the target clock slew. The sinks
 # of a buffer that a macro separates from it, on the vertical from the sink to
 # the buffer's row, go to a copy of the buffer at their centre, or the
 # buffer moves there if they are all its sinks.
@@ -561,11 +559,10 @@ puts "balanced: registers [spread [lsort -real [dict values [register_latencies]
 # test clock of the register port
 # In the test modes the DFT mux passes clk_core to the register port, whose
 # registers are then timed against the core registers' mean arrival. Its
-# clk_core input hung on a leaf behind 1.1 ns of delay cells that balanced
-# that leaf's own registers, and in mbist the port's registers arrived 0.608 ns
-# after the mean (run R19b, 74 of 275 port registers outside sign-off's
-# 0.5 ns); the scan inputs into the port then needed 1.4 ns of hold padding,
-# which broke their functional setup. The input moves to its tap's net and
+# clk_core input would hang on a leaf behind the delay cells that balance
+# that leaf's own registers, and in mbist the port's registers would arrive
+# more than sign-off's 0.5 ns after the mean; the scan inputs into the port
+# would then need hold padding that breaks their functional setup. The input moves to its tap's net and
 # gets a delay chain of its own, sized with test_mode set so that the port's
 # registers meet the other registers' mean at the slow corner.
 set mux [$block findInst u_reg_clock_mux.u_mux]
@@ -767,8 +764,8 @@ set target [expr {[mean_clock_arrival clk_core slow] - $early_target}]
 # stages from its end, one at a time, until it is ahead. Four stages of
 # sg13g2_buf_2 take about 0.4 ns, and on a shorter register tree five macros
 # led by only 0.45 to 0.48 ns with all of them. One stage always stays, for
-# the sizing below to trim: engine 1's path memory lost its last one and
-# went from behind the target to 0.726 ns ahead (run R19's placement).
+# the sizing below to trim: without its last stage, a macro can go from
+# behind the target to past the window's far end.
 estimate_parasitics -placement
 set trimmed {}
 foreach branch $branches {

@@ -14,9 +14,8 @@ openroad="openroad -exit -no_init"
 # Between rounds of equal score, fewer open electrical items decide: antenna
 # violations and pins near the kit's slew limits, counted together. A round
 # whose route left violations is never taken over one whose route left none,
-# whatever its score: a short or a spacing fault cannot be signed off, and run
-# R25c's third round, which cleared the last three slew pins, left a short to
-# VSS on Metal5.
+# whatever its score: a short or a spacing fault cannot be signed off, and a
+# round that clears the last slew pins can leave one.
 score() {
     awk '$1 == "routed" {
         score = 0

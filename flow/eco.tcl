@@ -121,10 +121,9 @@ source flow/eco_clocks.tcl
 set clock_nets [eco_clock_moves $input $stage]
 set trim_changes [trim_macro_clocks $input]
 # A round whose trim changed nothing estimates the whole design once more and
-# reads its extraction again. Without it, run R25b's second round stopped at
-# its first repair (EST-0104, inconsistent parasitics state), although the
-# trim had estimated the design and read the extraction before finding no
-# change; the edit that the estimator counted was not traced.
+# reads its extraction again. Without it, a round can stop at its first
+# repair (EST-0104, inconsistent parasitics state), although the trim has
+# estimated the design and read the extraction before finding no change.
 if {!$trim_changes} {
     read_extraction $input {}
 }
@@ -149,8 +148,8 @@ repair_design
 
 # repair_design works in the command scene's mode alone, and the functional
 # mode holds scan_en at 0, which leaves the scan-enable nets without a slew.
-# Run R22's sign-off found 71 pins over the limit on them (3.36 ns against
-# 2.51 ns at a clock gate's scan enable), so the test mode repairs again.
+# Pins on them then exceed the limit (a clock gate's scan enable allows
+# 2.51 ns), so the test mode repairs again.
 sta::set_cmd_scene test_slow
 repair_design
 sta::set_cmd_scene slow
@@ -190,10 +189,10 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2
         lappend hold_pins [get_full_name $pin]
     }
 }
-# In run R25b the register port's request_wdata[2] scan data input ended the
-# first ECO round at -0.005 ns of test-mode hold at the fast corner, and the
-# second round's repair left it at -0.004 ns: the functional mode's crossing
-# bound leaves it 0.77 ns of setup slack, too little for the long cell.
+# A scan data input of the register port can keep a few ps of test-mode
+# hold miss at the fast corner round after round: the functional mode's
+# crossing bound leaves it less setup slack than the long cell needs, so the
+# short cell is tried next.
 set delay_cells {{sg13g2_dlygate4sd3_1 1.0} {sg13g2_dlygate4sd1_1 0.5}}
 set index 0
 foreach name $hold_pins {
@@ -214,8 +213,8 @@ foreach name $hold_pins {
 lassign [insert_far_end_buffers $stage] far_buffers far_left
 
 # A locked cell that the repair resized keeps its place but not its width,
-# and overlapped its neighbours (251 overlaps on run R14, found only after
-# the detailed route): it is unlocked, so that legalization moves it too.
+# and overlaps its neighbours, which only the detailed route would find: it
+# is unlocked, so that legalization moves it too.
 foreach entry $locked {
     lassign $entry inst master
     if {[[$inst getMaster] getName] ne $master} {

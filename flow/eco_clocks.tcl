@@ -1,7 +1,7 @@
 # Clock moves of the ECO that the macro clock trim (macro_clocks.tcl) cannot
 # make: a clock gate of a macro's own, and the balance of the register
-# port's tree. Both run after the trim, on a design whose extraction is read
-# and not yet edited, and each returns the nets that it changed.
+# port's tree. Both run before the trim, on the design as loaded, and return
+# the nets that they changed.
 
 # late rising arrival of one clock at the slow corner of the functional
 # mode, in ns
@@ -28,11 +28,11 @@ proc is_clock_gate {inst} {
 # A macro behind a clock gate hangs its branch on the gate's output, which
 # also drives the gate's own leaf buffers. Once the trim has removed every
 # delay stage of such a branch, the gate's loaded output is the earliest
-# source that it can reach, and in run R25d engine 0's path memory stayed
-# 0.419 ns ahead of the registers' mean, short of the window's 0.5 ns. A
-# macro behind a gate and ahead of the mean by less than the window gets a
-# copy of its gate, on the same clock and enable nets, which drives its
-# branch alone; the trim then removes or adds stages as the copy leaves it.
+# source that it can reach, which can leave the macro less early than the
+# window asks. A macro behind a gate and ahead of the registers' mean by less
+# than the window's low end gets a copy of its gate, on the same clock and
+# enable nets, which drives its branch alone; the trim then removes or adds
+# stages as the copy leaves it.
 proc macros_to_copy {} {
     lassign $::macro_early_window low high
     set block [ord::get_db_block]
@@ -83,11 +83,10 @@ proc copy_macro_gate {macro early} {
     lappend nets $source $output
     estimate_nets $nets
 
-    # The copy's lighter load gained 0.067 ns on engine 0's path memory
-    # (run R25b's final database), so the copy takes its clock from the
-    # buffer net up the tree whose earlier arrival brings the macro nearest
-    # to the target, among those within reach of the gate that can take
-    # another load.
+    # The copy's lighter load alone gains the macro little, so the copy
+    # takes its clock from the buffer net up the tree whose earlier arrival
+    # brings the macro nearest to the target, among those within reach of
+    # the gate that can take another load.
     set clock_pin [$copy findITerm CLK]
     set clock_net [$clock_pin getNet]
     sta::find_timing
@@ -125,14 +124,13 @@ proc copy_macro_gate {macro early} {
 # register port clock balance
 # The register port's tree has a branch of ungated registers (its request,
 # ready and acknowledge flags and its synchronizers) beside branches behind
-# its clock gates, whose gate and extra buffer level clock them about 0.4 ns
-# later. In run R25d the ungated branch arrived 0.335 ns before the port's
-# mean on clk_reg, and in memory BIST the request register was clocked
-# 0.526 ns before the core registers' mean at the slow corner, past
-# sign-off's 0.5 ns. A first-level branch of the port's tree whose registers
-# arrive more than 0.15 ns before the port's mean on clk_reg at the slow
-# corner gets a delay cell in front of its buffer, of the size that brings
-# their mean nearest to the port's.
+# its clock gates, whose gate and extra buffer level clock them later. An
+# early ungated branch puts the port's registers ahead of the core
+# registers' mean, which in memory BIST can pass the 0.5 ns that sign-off
+# allows. A first-level branch of the port's tree whose registers arrive
+# more than 0.15 ns before the port's mean on clk_reg at the slow corner gets
+# a delay cell in front of its buffer, of the size that brings their mean
+# nearest to the port's.
 set port_balance_threshold 0.15
 set port_balance_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
@@ -269,10 +267,8 @@ proc eco_clock_moves {input stage} {
 
 # The trim reads the input's extraction again over a whole-design estimate
 # whenever it works, which would leave the moved nets with the extraction of
-# their old pins: in a trial on run R25b's final database, the trim then
-# took engine 0's path memory for 0.617 ns early where the estimate of its
-# moved nets gave 0.386 ns. Every such read therefore estimates the moved
-# nets again.
+# their old pins and the trim with a wrong arrival for the moved macro.
+# Every such read therefore estimates the moved nets again.
 set clock_move_nets {}
 rename read_extraction read_input_extraction
 proc read_extraction {input nets} {

@@ -3,11 +3,9 @@
 # repair_design judges each net by its placement estimate, a Steiner tree of
 # the pins. A routed net that the router detoured is longer and more
 # resistive than that tree, and the pins at its far end see a slew that the
-# estimate never shows. On run R23's first ECO round, bank 7's A_DIN[49] sat
-# on a net of 0.336 pF of wire: its driver switched in 0.236 ns, the macro
-# pin 800 um away saw 0.733 ns against its limit of 0.595 ns, and
-# repair_design on that database left the net as it was (the pin kept
-# 0.733 ns). Such pins get a buffer of their own beside them, so that the
+# estimate never shows: a macro data pin hundreds of um from a fast driver
+# can see a slew past its limit of 0.595 ns, and repair_design leaves the
+# net as it is. Such pins get a buffer of their own beside them, so that the
 # long wire ends at a standard-cell input, whose limit is four times wider,
 # and the macro pin is driven over a few microns.
 #
@@ -100,12 +98,10 @@ proc far_end_pins {} {
 # at 80% of the pin's or more), the driver is too weak for the wire, and a
 # buf_8 goes beside the driver to drive the whole net. Otherwise the wire's
 # far end is the problem, and a buf_4 goes beside each group of such pins on
-# the net, the pins of a group lying within 60 um of its first pin. Run R24's
-# first ECO round, with only the second kind, put a buffer beside bank
-# A_DIN[11] of engine 1's path memory, whose mux2_1 driver was the cause: the
-# buffer landed in the channel under the macro, the router reached it the
-# long way round (0.058 pF of wire became 0.392 pF), and its input switched in
-# 2.63 ns. A pin whose setup slack is under 0.15 ns is left, since a buffer
+# the net, the pins of a group lying within 60 um of its first pin. A buffer
+# beside the pin, where a weak driver is the cause, can land in the channel
+# under the macro, where the router reaches it the long way round and its
+# input switches slower than the pin did. A pin whose setup slack is under 0.15 ns is left, since a buffer
 # adds about 0.1 ns, and so is one on a clock net or a net not to be touched.
 # Returns the counts of buffers placed and pins left.
 # Each load must hang on the new buffer's output after an insertion, or the

@@ -264,12 +264,10 @@ set group_area(hub) [expr {max($group_area(hub) - $channel_area, 2.0 * $buffer_w
 # path memory row
 # The path memories and the output buffer stand in one row in the south part
 # of the band, turned so that their pins face north to their own logic, with
-# a corridor of 10 um of rows above the combining banks' port strip. At 120 um
-# the row below the memories stayed nearly empty while the engines above them
-# were packed to 85 to 99% after the clock tree, and global routing after the
-# tree overflowed by 3,329 (run R10). With corridors of 30, 70 and 10 um and
-# the band shared as below, it overflowed by 205, 384 and 151 (runs E1 to E3,
-# on four threads).
+# a corridor of 10 um of rows above the combining banks' port strip. A wide
+# corridor stays nearly empty while the engines above the memories are packed
+# after the clock tree, and global routing after the tree overflows; of the
+# corridors tried with the band shared as below, 10 um overflowed least.
 set port_bottom [expr {$band_bottom + $port_depth}]
 set port_top [expr {$band_top - $port_depth}]
 set corridor 10.0

@@ -72,9 +72,9 @@ foreach net_name {VDD VSS} {
         set wire [[lindex $boxes 0] getSWire]
         set bottom [lindex [lsort -integer [lmap box $boxes {$box yMin}]] 0]
         set top [lindex [lsort -integer -decreasing [lmap box $boxes {$box yMax}]] 0]
-        # A via where a Metal5 strap ends on the strap's end overhung it by
-        # 0.03 um on run R16 (TM1.a at the north end). The strap is drawn
-        # over every via that it holds.
+        # A via where a Metal5 strap ends can overhang the strap's end by a
+        # few hundredths of a um (TM1.a). The strap is drawn over every via
+        # that it holds.
         foreach via $vias {
             if {[$via xMax] <= [lindex $span 0] || [$via xMin] >= [lindex $span 1]} continue
             if {[$via yMax] < $bottom || [$via yMin] > $top} continue

@@ -28,9 +28,9 @@ foreach group [$block getGroups] {
 
 # read registers at their macro pins
 # Each macro output's one load moves under its pin, just outside the macro's
-# halo, before repair and legalization. Left where global placement put them,
-# some queue banks' read registers sat towards the hub, and their A_DOUT pins
-# carried up to 0.20 pF against the macro's 64 fF (run R12b).
+# halo, before repair and legalization. Left where global placement puts
+# them, read registers drift towards the hub, and their A_DOUT pins carry
+# several times the macro's 64 fF output load limit.
 set halo_dbu [expr {round(10.0 * $dbu)}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -58,9 +58,9 @@ foreach inst [$block getInsts] {
 # constants at their macro pins
 # A tie cell that holds a macro input moves under its pin too, and stays
 # there once legal (FIRM, set after the last legalization below). Left free,
-# the legalizations of the clock tree and global route pushed bank 6's ties
-# 150 to 270 um along the crowded pin edge, and their wires gave the mask
-# pins slews of 2.1 to 2.3 ns against the macro's 0.595 ns (run R19b).
+# the legalizations of the clock tree and global route push ties a few
+# hundred um along the crowded pin edge, and their wires give the macro pins
+# slews several times the macro's 0.595 ns limit.
 set macro_ties {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -168,7 +168,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     # A chain ends on its last flip-flop that is clocked from clk_core and is
     # no synchronizer stage. Ended on the register port's reset synchronizer,
-    # a chain's scan_out missed output hold in shift (run R12).
+    # a chain's scan_out misses output hold in shift.
     set last [expr {[llength $order] - 1}]
     while {[regexp {first_stage|second_stage|^u_reg_(port|reset)\.} [[lindex $order $last] getName]]} {
         incr last -1
@@ -193,10 +193,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # scan enable
 # The functional constraints hold scan_en at 0, and the timer gives a
-# constant net no slew, so repair_design left all 15,119 loads of the enable
-# on one net (run R20), on which global routing's antenna check then ran for
-# over 50 minutes. Port buffers and electrical repair run with the enable
-# free, and setup repair without it.
+# constant net no slew, so repair_design would leave all of the enable's
+# loads on one net, on which global routing's antenna check runs for close to
+# an hour. Port buffers and electrical repair run with the enable free, and
+# setup repair without it.
 proc repair_design_scan_free {} {
     unset_case_analysis [get_ports scan_en]
     repair_design
@@ -205,7 +205,7 @@ proc repair_design_scan_free {} {
 
 # port buffers
 # Every port that switches meets a buffer of its own before any logic, as
-# sign-off's electrical check asks (22 ports met logic directly on run R19b).
+# sign-off's electrical check asks.
 # Clock ports and test_mode, which is constant in every mode, are left out by
 # the command.
 unset_case_analysis [get_ports scan_en]
@@ -214,10 +214,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # setup repair
 # Every rebuffer cell that drives only the next one is removed after each
-# repair. On paths that it could not close, repair_timing strung such chains
-# (482 links on run R21, 71 of them and 8.65 ns on its worst path), and each
-# legalization spread them further, from -1.94 ns after the first repair to
-# -4.53 ns after the third.
+# repair. On paths that it cannot close, repair_timing strings such chains,
+# some of them of tens of links on one path, and each legalization spreads
+# them further, so that the slack worsens from one repair to the next.
 proc repair_setup {} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
@@ -254,7 +253,7 @@ repair_design_scan_free
 # and not the fanout trees that repair_design builds. Three passes still
 # gained 1.3 ns in the last of them, so ten are allowed. The margin here and
 # at the clock tree (0.3 ns) and global route (0.2 ns) covers what the fitted
-# estimates still read better than the routed extraction on run R16.
+# estimates still read better than the routed extraction.
 repair_setup
 detailed_placement
 

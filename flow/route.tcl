@@ -33,8 +33,7 @@ set violations [detailed_route_counted {*}$route_args]
 
 # A diode needs room, so the fill makes way for each round of antenna repair
 # and goes back before the nets are routed again. Each reroute breaks the
-# rule on some other long nets (run R22: 127 nets, then 24 after one round),
-# so rounds go on while they reduce the count.
+# rule on some other long nets, so rounds go on while they reduce the count.
 set round 0
 set antennas [check_antennas]
 while {$round < $antenna_rounds && $antennas > 0} {

@@ -45,13 +45,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# The repairs' incremental routes leave overflow (54 on run R16). The whole
-# design is routed again with up to 100 rounds against congestion, which
-# took run R16's repaired layout to none in seven minutes. Without priority
-# for the critical nets, that route detoured them: on run R19 one bank's
-# data input went to -3.17 ns and the worst slack of the rest from -1.09 to
-# -1.97 ns. The worst 30% of nets by slack keep priority, and slew,
-# capacitance and setup are repaired once more on the new route.
+# The repairs' incremental routes leave overflow. The whole design is routed
+# again with up to 100 rounds against congestion, which clears it in minutes.
+# Without priority for the critical nets, that route detours them and costs
+# nanoseconds on the worst paths. The worst 30% of nets by slack keep
+# priority, and slew, capacitance and setup are repaired once more on the
+# new route.
 global_route -verbose -allow_congestion -congestion_iterations 100 -critical_nets_percentage 30 \
     -congestion_report_file $build_dir/reports/route_congestion.rpt
 estimate_parasitics -global_routing
@@ -64,11 +63,11 @@ global_route -end_incremental -allow_congestion -verbose
 set overflow [routed_overflow [utl::teeStringEnd]]
 
 # antennas
-# Diodes go in on the global route, before any wire is laid. On run R16's
-# global route the repair found 500 nets and left none after three rounds,
-# in a minute, where one round after the detailed route had set the router
-# back to 35,539 violations. Without -allow_congestion it spent over 45
-# minutes in congestion passes.
+# Diodes go in on the global route, before any wire is laid: there the repair
+# clears hundreds of nets in a few rounds and about a minute, where a round
+# after the detailed route sets the router back tens of thousands of
+# violations. Without -allow_congestion it spends most of an hour in
+# congestion passes.
 hold_macro_outputs 0
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30 -allow_congestion
 hold_macro_outputs 1

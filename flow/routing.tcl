@@ -14,7 +14,7 @@ proc set_routing_resources {} {
 
     # The detailed router also lays TopMetal1 wires off the layer's tracks,
     # where a Metal5 wire ends, and lost track of their spacing to the straps
-    # and to other wires (run R16b). The flag holds the layer to its tracks.
+    # and to other wires. The flag holds the layer to its tracks.
     # It steers the router's search only, and leaves its rule check as it is.
     [[ord::get_db_tech] findLayer TopMetal1] setRightWayOnGridOnly 1
 }
