@@ -6,10 +6,10 @@ and the channel decoder on the south, with the card controller's register port, 
 scan ports on the west. Its ports and registers are specified in :doc:`interface`, and its
 floorplan, clocking and budgets in :doc:`specification`.
 
-The figures in these notes are those of run R25e, the ECO database of commit adca06e's loop on
-the RTL with the block record and burst age repairs, signed off at commit 256ec93. The tables are
-written by scripts from the build's views and checks, and each says so. Whether the block is
-signed off is stated under Known limitations.
+The figures in the text of these notes are those of run R26, the sign-off run of commit dc97773,
+which rebuilt every stage from a clean checkout. The tables are written by scripts from a build's
+views and checks, and each names its run. Whether the block is signed off is stated under Known
+limitations.
 
 Neighbors and pins
 ------------------
@@ -230,18 +230,20 @@ constraints are read without their input drivers and output loads, which the chi
 Known limitations
 -----------------
 
-The views and figures of these notes are those of run R25e, whose RTL mends four faults of release
-1.0: a block record of release 1.0 can hold values that the next event added to or cleared from
-its context, a burst held by a stalled output for more than 2\ :sup:`20` cycles is written back
-without the late flag and is not counted, MAX_CYCLES_8PSK and MAX_CYCLES_GMSK wrap after
-2\ :sup:`21` cycles instead of saturating, and a burst whose sender pauses more than 2\ :sup:`20`
-cycles inside it can be dispatched instead of dropped.
+Run R26's RTL mends four faults of release 1.0: a block record of release 1.0 can hold values that
+the next event added to or cleared from its context, a burst held by a stalled output for more than
+2\ :sup:`20` cycles is written back without the late flag and is not counted, MAX_CYCLES_8PSK and
+MAX_CYCLES_GMSK wrap after 2\ :sup:`21` cycles instead of saturating, and a burst whose sender
+pauses more than 2\ :sup:`20` cycles inside it can be dispatched instead of dropped.
 
-Run R25e's layout is signed off: its ``make signoff`` at commit 256ec93 gave SIGNOFF PASS, and
-every check of the project's own passed. On its database every mode meets setup and hold at
-every corner (worst setup +0.179 ns, worst hold +0.042 ns), no pin is over a slew, capacitance
-or fanout limit, no net breaks an antenna rule, and the router left no violation. The sign-off
-configuration's pending list carries the descriptor ordering below, which no check measures.
+The block is not signed off. Run R26's ``make signoff``, which rebuilt every stage from a clean
+checkout of commit dc97773, did not pass. On its database one register inside the block, bank 7's
+BIST compare register, misses setup by 0.691 ns in the functional and memory BIST modes at the slow
+corner, one clock pin is over its capacitance limit (340.8 fF against 300 fF), and the router left
+shorts to VSS on Metal5 near the combining banks. Every mode meets hold at every corner (worst
++0.025 ns). The hand-off views that ``make views`` builds describe this layout, and a layout that
+passes may differ from it in its figures. The sign-off configuration's pending list carries the
+descriptor ordering below, which no check measures.
 
 The Liberty models are the block's timing without on-chip variation, since
 ``write_timing_model`` takes no derating. The chip should add the derated figures below as margin

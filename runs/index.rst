@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build at the commit named, with the thread count
-pinned. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, in
+Each row is one run of the flow at the commit named, with the thread count pinned, from a clean
+build unless the row names an earlier run's database or build, or more than one commit: such a run
+resumed on the stage stamps. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, in
 the functional mode, with ideal clocks before the clock tree. TNS is the endpoints' total, and hold
 is the worse of the two corners. Slack at global route is read on the router's estimated wires. From run R20 on, the flow times the
 functional mode with ``scan_en`` held at 0, as sign-off does; earlier rows left it free.
@@ -731,6 +732,15 @@ Records of the runs that decided something follow the table.
      - 0
      - 0 router violations, 0 antenna nets
      - 1,927,553
+   * - Run R26, the whole flow from a clean checkout
+     - dc97773, from an empty folder (15 threads)
+     - ECO (round 3 of 3 kept), make signoff: not signed off (slack, electrical, routing and LVS fail); placement +0.322 ns, clock tree +0.190 ns, global route -6.021 ns with overflow 11, final -4.294 ns
+     - -0.691
+     - -0.691
+     - 0.022
+     - 11
+     - 3 router violations (Metal5 shorts to VSS), 0 antenna nets
+     - 1,933,339
 
 
 .. toctree::
@@ -770,3 +780,4 @@ Records of the runs that decided something follow the table.
    r32_clock_round_the_path_memory
    r33_eco_on_the_mended_rtl
    r34_eco_clock_moves
+   r35_clean_build

@@ -10,75 +10,74 @@ about 73,000 standard cells (108,000 after the clock tree and repairs), implemen
 
 ![routed layout](runs/route.png)
 
-The picture is the routed layout of release 1.0, run R23 at its final stage (commit b49c441's
-flow), drawn by the final stage's script: engine 0, the hub
-with its pin channels, and engines 1 and 2 from west to east, with the queue banks along the north
-edge and the combining banks along the south edge. The current RTL's layout, run R25b at its final
-stage, from which run R25e's ECO database comes, is [runs/r32_route.png](runs/r32_route.png). The specification is in
-[doc/](doc/index.rst): the block and its plan, the interface, the engine and combining chapters,
-the integration notes and the design review table. Run records are in [runs/](runs/index.rst).
+The picture is the routed layout of run R26 at its final stage (commit dc97773), drawn by the
+final stage's script: engine 0, the hub with its pin channels, and engines 1 and 2 from west to
+east, with the queue banks along the north edge and the combining banks along the south edge. The
+specification is in [doc/](doc/index.rst): the block and its plan, the interface, the engine and
+combining chapters, the integration notes and the design review table. Run records are in
+[runs/](runs/index.rst).
 
 ## Status
 
-**The current RTL is signed off.** Run R25e's `make signoff` at commit 256ec93 gave SIGNOFF
-PASS: 30 checks passed (among them slack, clocks, electrical, routing, antenna, DRC, LVS, IR,
-gate simulation, equivalence, mutants and record) and four were not applicable (frozen, rebuilt,
-levels, faults). Every project check passed: the four-state reset check, the proofs, scan
-shift, the skew script, flat timing of the three modes, the power ratio and the IR script. It is
-release 1.1 (tag `v1.1`, commit 256ec93). Release 1.0 (tag `v1.0`, commit 567bd27) was signed
-off on the RTL before the three changes below.
+**The design is not signed off.** The sign-off run of record is run R26: one `make signoff
+THREADS=15 SIGNOFF_FLAGS=--record` in a clean checkout of commit dc97773, with an empty build
+folder, which rebuilt every stage from synthesis to the ECO's GDS (record Run R26: the whole flow
+from a clean checkout). Its ECO database misses setup by 0.691 ns at one endpoint (functional
+mode, slow corner: bank 7's BIST compare register `u_xbar.g_bank[7].g_combining.u_port.u_compare.fail`)
+and holds three Metal5 shorts to VSS that the router left. Both lie in the strip between the path
+memories' row and the combining banks, where the global route's reroute against congestion
+stopped with an overflow of 6, and 11 after the repairs; the detoured nets put the stage at
+-6.021 ns, and the ECO's three rounds brought it to -0.691 ns. Sign-off, run in the same `make signoff`, fails
+slack (that endpoint, in the functional and memory BIST modes), electrical (one clock pin,
+`clk_core_balance129/X`, at 340.8 fF against 300 fF: its net to bank 6's capture clock gate was
+detoured in the strip), routing and LVS (two of the shorts, to `net18687` and `net28089`). Its
+DRC had not ended when this was written; the run record gives the rest as it comes. The
+project's flat timing fails in the same two modes; its other checks that have ended pass.
 
-Since release 1.0 the RTL has changed in three places, each with bench cases that fail before the
-change and pass after it:
+Releases 1.0 and 1.1 were judged on builds resumed from kept stage stamps (see their notes), not
+on a run that rebuilt every stage, and run R26 rebuilt release 1.1's RTL with the same flow
+(changed only in comments) and did not pass.
 
-- the combiner takes no burst or drop while `soft_out` holds a block record that it has not yet
-  read out of its context, so the next event's clear or additions no longer land in the record
-  (commit ceba2ce);
-- each engine keeps its own late bit and counts its own run time, saturating at 65,535, so a burst
-  held by a stalled output for more than 2^20 cycles is late and counted and MAX_CYCLES saturates
-  after 2^21 (commit ceba2ce);
-- the intake counts a burst's age from its header, so a burst whose sender paused more than 2^20
-  cycles inside it is dropped instead of dispatched (commit ceba2ce).
-
-The stage stamps cover the wire parasitics of `flow/wire_rc.tcl` (commit 50de82f), so a refit of
-them reruns every stage from the floorplan on. No ECO script or metal patch was made for release
-1.0's layout outside the flow, so none is kept for it: the current layout is a run of the flow.
-
-The current layout is run R25b's final database (record Run R25: a clock wire round the path
-memory row) taken through the ECO loop of commit adca06e in run R25e (record Run R25e: a macro's
-own clock gate and the register port's early branch, in the ECO): setup +0.179 ns and hold
-+0.042 ns at the worst mode and corner in sign-off, no overflow, 0 router violations and 0
-antenna nets. Each ECO session makes two clock moves before the macro clock trim: a macro behind
-a clock gate that leads the registers' mean by less than 0.5 ns gets a copy of its gate, clocked
-from further up the tree (engine 0's path memory, 0.650 ns early on its copy), and a branch of the
-register port's tree more than 0.15 ns before the port's mean gets a delay cell (the port's
-ungated branch: its request, ready and acknowledge flags and its synchronizers). A round whose
-clock trim changed nothing estimates the design again, a hold pin with too little setup slack for
-the long delay cell gets a short one, and the loop never keeps a round whose route left
-violations.
-
-Figures of record: setup and hold from sign-off; the project's checks from the same run: scan
-shift (8 chains of 1,766 and 1,767 flip-flops), 12 of 12 macros 0.583 to 0.692 ns early, power
-ratio 1.34 (85.40 mW over 63.51 mW), IR drop 10.7 mV worst at 1.25 times each run's power (memory BIST, VSS; 8.1 mV in the power-virus
-run, whose drop map is [runs/r34_power_virus_drop.png](runs/r34_power_virus_drop.png)), against 24 mV.
+The layout is a run of the flow: no ECO script or metal patch exists outside it. Each ECO session
+makes two clock moves before the macro clock trim: a macro behind a clock gate that leads the
+registers' mean by less than 0.5 ns gets a copy of its gate, clocked from further up the tree, and
+a branch of the register port's tree more than 0.15 ns before the port's mean gets a delay cell.
+A round whose clock trim changed nothing estimates the design again, a hold pin with too little
+setup slack for the long delay cell gets a short one, and the loop never takes a round whose route
+left violations over one whose route left none.
 
 `signoff/pending` holds only the descriptor ordering of design review item S1, which no check
 measures and whose remedy changes the architecture (see the integration notes, Known
 limitations).
 
+## Since release 1.1
+
+Commit dc97773 changes, since release 1.1, the specification's Data flow sentence on a burst
+detected as GMSK against an 8PSK MCS (a mismatch only at a position not yet seen, as the interface
+and combining chapters say), and the flow's comments, none of its commands. No release is made
+from it, since its sign-off run, run R26, did not pass.
+
 ## Release 1.1
 
-Tag `v1.1`, commit 256ec93: release 1.0's contents with the three RTL changes above, the ECO's
-clock moves, and the specification's wording of the intake's ready rule and the mismatch rows.
-Verdict: SIGNOFF PASS (run R25e's `make signoff` at commit 256ec93), every project check passing.
-Open at the release: design review item S1, as in release 1.0. `signoff run --release` was not
-run for it: its bars allow nothing open, and item S1 is a row of the pending list.
+Tag `v1.1`, commit 256ec93: release 1.0's contents with three RTL changes, the ECO's clock moves,
+and the specification's wording of the intake's ready rule and the mismatch rows. The RTL changes,
+each with bench cases that fail before the change and pass after it (commit ceba2ce):
 
-Run R25e is not a build from an empty folder: run R25's synthesis to placement (10 threads), run
-R25b's clock tree to final stage (15 threads, commit 4a8a57f's flow) and run R25e's ECO (15
-threads, commit adca06e), resumed on stamps that hash content. `make` rebuilds every stage from committed files,
-but a build from an empty folder at one thread count has not been run, and its figures may differ
-from run R25e's.
+- the combiner takes no burst or drop while `soft_out` holds a block record that it has not yet
+  read out of its context, so the next event's clear or additions no longer land in the record;
+- each engine keeps its own late bit and counts its own run time, saturating at 65,535, so a burst
+  held by a stalled output for more than 2^20 cycles is late and counted and MAX_CYCLES saturates
+  after 2^21;
+- the intake counts a burst's age from its header, so a burst whose sender paused more than 2^20
+  cycles inside it is dropped instead of dispatched.
+
+Its `make signoff` at commit 256ec93 (run R25e) gave SIGNOFF PASS with every project check
+passing, but rebuilt no stage: every stage's stamp was kept, and the database that it judged joins
+run R25's synthesis to placement (10 threads), run R25b's clock tree to final stage (15 threads,
+commit 4a8a57f's flow) and run R25e's ECO (15 threads, commit adca06e). It is therefore not a
+sign-off run as the requirements define it, which rebuilds every level from a clean checkout.
+`signoff run --release` was not run for it: its bars allow nothing open, and item S1 is a row of
+the pending list.
 
 ## Release 1.0
 
@@ -92,51 +91,53 @@ burst age faults described above are present in release 1.0; release 1.1 mends t
 Run R24 is not a build from an empty folder. It is run R23's build (clean checkout of commit
 b49c441, moved to commit 1472f27 before its ECO) taken to commit 679ea11 and then 567bd27, resumed
 on stamps that did not yet cover `flow/wire_rc.tcl`; that file did not change between those
-commits, so the stamps held for the inputs that they covered and for it.
+commits, so the stamps held for the inputs that they covered and for it. Like release 1.1's, it is
+not a sign-off run as the requirements define it.
+
+## Work items
 
 | item | state |
 |---|---|
 | specification, interface, engine and combining chapters, integration notes, design review | written |
 | reference model and generated vectors | bit-exact with the RTL on every bench run |
-| RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1; the scheduler's free-slot search and the combiner's response tag changed for setup (commits cd17fdc, c342867), each proved equal in function; block record order and burst ages mended (commit ceba2ce), laid out through the ECO (run R25e) and signed off (release 1.1) |
-| bench, mutants, coverage | pass on the current RTL (commit fc3d39f): 27 of 30 and 17 of 20 control mutants caught, 99.5% of lines and 99.4% of branches |
+| RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1; the scheduler's free-slot search and the combiner's response tag changed for setup (commits cd17fdc, c342867), each proved equal in function; block record order and burst ages mended (commit ceba2ce) |
+| bench, mutants, coverage | pass on the current RTL (sign-off in run R26): 17 of 17 bench items, coverage 3 of 3 |
 | read-latency proof of the crossbar | passes (k-induction) |
-| floorplan, power grid, placement, scan stitching | current RTL, run R25: placement +0.322 ns, chains of 1,766 and 1,767 flip-flops; floorplan and scan checks pass in CI |
-| clock tree | current RTL, run R25: setup +0.190 ns, hold -0.026 ns slow and -0.040 ns fast before global routing, engine 0's path memory 0.409 ns early, which the ECO's gate copy brings to 0.650 ns (run R25e); release 1.0 (run R23): 12 of 12 macros 0.504 to 0.660 ns early |
-| global routing | current RTL: run R25 -2.083 ns, hold -1.340 ns, overflow 39; run R25b (commit 4a8a57f's clock tree) +0.161 ns, hold -0.232 ns, overflow 0 |
-| detailed routing, final stage, GDS, ECO | current RTL: run R25b's final stage +0.198 ns, hold -0.219 ns slow and -0.162 ns fast, 0 router violations, 2 antenna nets; run R25e's ECO (round 3 of 3 kept) +0.180 ns, hold +0.043 ns, 0 router violations, 0 antenna nets; release 1.0: run R24, two ECO rounds, +0.122 ns, hold +0.051 ns, 0 antenna nets |
-| sign-off of the routed database | current RTL: run R25e's `make signoff` (commit 256ec93), SIGNOFF PASS, 30 checks passing; release 1.0: run R24's `make signoff` (commit 567bd27), SIGNOFF PASS, 30 checks passing |
-| hand-off views | current RTL: built from run R25e's ECO database (commit 256ec93) and read back, 14 views, 0 problems; the integration notes' tables come from it |
+| floorplan, power grid, placement, scan stitching | run R26: utilization 52.29%, placement +0.322 ns, chains of 1,766 and 1,767 flip-flops; floorplan and scan checks pass in CI |
+| clock tree | run R26: setup +0.190 ns, hold -0.040 ns before global routing, engine 0's path memory 0.409 ns early, which the ECO's gate copy brings to 0.648 ns |
+| global routing | run R26: -6.021 ns, hold -1.108 ns, overflow 11: open (see Status) |
+| detailed routing, final stage, GDS, ECO | run R26: final stage -4.294 ns, hold -0.840 ns, 0 router violations, 4 antenna nets; ECO (round 3 of 3 kept) -0.691 ns, hold +0.022 ns, 3 router violations (Metal5 shorts to VSS), 0 antenna nets: open |
+| sign-off of the routed database | run R26's `make signoff` (commit dc97773): SIGNOFF FAIL: slack, electrical, routing and LVS fail (see Status); DRC had not ended when this was written |
+| hand-off views | built from run R26's ECO database (commit dc97773) and read back, 14 views, 0 problems; the layout is not signed off |
 
 ## Targets and measured results
 
-The figures are of the current RTL and its layout, run R25e's ECO database, from its `make
-signoff` at commit 256ec93 and the project's checks that it ran, unless a row names another run;
-release 1.0's figures (run R24, commit 567bd27) stand beside them where they differ. `bash
-.ci/run` passed on a clean checkout of commit 595c41f with `THREADS=8` and an empty home folder in
-34 minutes; the later commits change only the README. Of the mutants, the three that survive change
-nothing at the ports (record Runs R22 and R23 on routed wires).
+The figures are of run R26, the `make signoff` from a clean checkout of commit dc97773, from
+sign-off and the project's checks that it ran, unless a row names another source. `bash .ci/run`
+passed on a clean checkout of commit dc97773 with `THREADS=4` and an empty home folder in 37
+minutes; the later commits change only documents and run records. Of the mutants, the three that
+survive change nothing at the ports (record Runs R22 and R23 on routed wires).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 117 MHz (8.547 ns) | setup +0.179 ns, every mode and corner met (release 1.0: +0.121 ns) | sign-off |
-| hold | met at slow and fast | worst +0.042 ns (shift and memory BIST, fast corner, scan_in[4] to the register port), every mode met (release 1.0: +0.051 ns) | sign-off |
+| clock | 117 MHz (8.547 ns) | setup -0.691 ns, not met: one endpoint, bank 7's BIST compare register, in the functional and memory BIST modes at the slow corner; every other mode and corner met | sign-off |
+| hold | met at slow and fast | worst +0.025 ns (shift and memory BIST, fast corner, scan_in[4] to the register port), every mode met | sign-off |
 | cycles per 8PSK burst | at most 5,400 | 4,327 | bench, workload |
 | bursts of the measured frame finished in time | at least 256 | 256 | bench, workload |
 | missed deadlines | 0 | 0 | bench, workload |
 | read latency without contention | at most 5 cycles | 3 cycles, proved | formal proof |
-| cells | about 32,000 planned | 73,120 synthesized (registers kept); 108,459 in the ECO database of run R25e with fill left out | synthesis, ECO |
-| utilization at the floorplan | 52% | 52.01% (CI, 3e6b789) | floorplan check |
+| cells | about 32,000 planned | 73,120 synthesized (registers kept); 108,604 in the ECO database with fill left out | synthesis, ECO |
+| utilization at the floorplan | 52% | 52.29% | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
 | scan chains | 8 within 5% | 1,766 and 1,767 flip-flops, every chain shifts its pattern out | scan-shift script |
-| macro clock lead | 0.5 to 0.7 ns | 0.583 to 0.692 ns, 12 of 12; register skew 1.182 ns slow and 0.552 ns fast (release 1.0: 0.542 to 0.690 ns, 12 of 12) | skew script |
-| mutants caught | 85% of 30, 70% of 20 | 90% and 85% | sign-off |
-| coverage | 90% lines and branches | 99.5%, 99.4% | sign-off (fc3d39f) |
-| power virus over workload | at least 1.3 | 1.34 (85.40 mW over 63.51 mW; release 1.0: 1.35); an estimate, since the SRAMs have only a typical power model | power-ratio script |
-| global route overflow | none | 0 (run R25b); run R25 had 39 before the clock tree's fix | runs |
-| detailed route | no violations | 0 router violations; routing, antenna, DRC and LVS clean in sign-off | runs, sign-off |
-| static IR drop at 1.25 times, each activity | 24 mV from the taps | 10.7 mV worst (memory BIST, VSS), from the ten taps; the chip's TopMetal2 drop adds to it (release 1.0: 11.8 mV) | IR script |
-| memory BIST on all 12 macros | pass | pass on the RTL (bench, with stuck bits found in five macros) and on the signed-off netlists (gate simulation in sign-off) | bench, sign-off |
+| macro clock lead | 0.5 to 0.7 ns | 0.544 to 0.689 ns, 12 of 12; register skew 2.644 ns slow and 0.942 ns fast (bank 6's capture registers, whose clock net was detoured) | skew script |
+| mutants caught | 85% of 30, 70% of 20 | 90% and 85% (3 survivors of each set) | sign-off |
+| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off |
+| power virus over workload | at least 1.3 | not ended when this was written; an estimate, since the SRAMs have only a typical power model | power-ratio script |
+| global route overflow | none | 11, not met | run R26 |
+| detailed route | no violations | not met: 3 router violations (Metal5 shorts to VSS) in the ECO database; sign-off's routing check finds 2, and LVS the same 2 | runs, sign-off |
+| static IR drop at 1.25 times, each activity | 24 mV from the taps | not ended when this was written (sign-off's own IR check passes) | IR script |
+| memory BIST on all 12 macros | pass | pass on the RTL (bench, with stuck bits found in five macros) and on the ECO database's netlists (gate simulation in sign-off, 24 of 24 items) | bench, sign-off |
 
 ## Building
 
@@ -168,3 +169,8 @@ whose results are then not of record, and `SIGNOFF_FLAGS` passes flags such as `
 sign-off. `make signoff` runs sign-off and the project's checks side by side, with their logs in
 `build/eqp/logs`. Results go to `build/`. Sign-off judges the ECO's database by default;
 `-D stage=final` judges the routed one before it.
+
+A stage runs again when the content of its inputs or its command changes, or an output is missing.
+A stage's output is not fixed by what its stamp hashes: two placements of the same inputs have
+differed in one register's orientation (record Run R26). A build resumed on kept stamps is therefore for working, and the
+sign-off of record is one `make signoff` from a clean checkout, whose build folder is empty.
