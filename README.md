@@ -46,9 +46,11 @@ A round whose clock trim changed nothing estimates the design again, a hold pin 
 setup slack for the long delay cell gets a short one, and the loop never takes a round whose route
 left violations over one whose route left none.
 
-`signoff/pending` holds only the descriptor ordering of design review item S1, which no check
-measures and whose remedy changes the architecture (see the integration notes, Known
-limitations).
+`signoff/pending` holds each of run R26's misses with its figure and cause (slack, electrical,
+routing and LVS, and the project's flat timing), and the descriptor ordering of design review item
+S1, which no check measures and whose remedy changes the architecture (see the integration notes,
+Known limitations). `signoff run --only slack,electrical,routing,lvs` on run R26's build with
+these rows gives each of the four groups as open, under its row.
 
 ## Since release 1.1
 
