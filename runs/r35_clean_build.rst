@@ -155,5 +155,15 @@ memory BIST, fast corner, ``scan_in[4]`` to the register port's ``request_wdata[
 Of the project's checks, the four-state check, the proofs, scan shift, the skew script (12 of 12
 macros 0.544 to 0.689 ns early; slow skew 2.644 ns, the late branch of bank 6's capture registers
 at up to 6.05 ns) and flat timing of the shift mode passed; flat timing of the functional and
-memory BIST modes failed at -0.691 ns. ``make views views_readback THREADS=4`` on the ECO
-database, beside sign-off, wrote 14 views and read them back with 0 problems.
+memory BIST modes failed at -0.691 ns. The power ratio passed at 1.34 (power virus 85.62 mW over
+workload 63.67 mW), and the IR script at 14.8 mV worst at 1.25 times each run's power (memory
+BIST, VSS; workload 6.7 mV, power virus 8.5 mV). ``runs/r35_power_virus_drop.png`` is the
+power-virus run's drop map, drawn by the IR script. ``make views views_readback THREADS=4`` on the
+ECO database, beside sign-off, wrote 14 views and read them back with 0 problems, and ``make
+integration_tables`` wrote the integration notes' tables from them.
+
+``signoff run --only slack,electrical,routing,lvs --out`` (a folder of its own) on this build,
+with the misses entered as rows of ``signoff/pending``, gave each of the four groups as open under
+its row::
+
+    SIGNOFF PARTIAL eqp (not signed off): 0 passed; open: routing, lvs, slack, electrical; ...

@@ -32,7 +32,8 @@ slack (that endpoint, in the functional and memory BIST modes), electrical (one 
 `clk_core_balance129/X`, at 340.8 fF against 300 fF: its net to bank 6's capture clock gate was
 detoured in the strip), routing and LVS (two of the shorts, to `net18687` and `net28089`). Its
 DRC had not ended when this was written; the run record gives the rest as it comes. The
-project's flat timing fails in the same two modes; its other checks that have ended pass.
+project's flat timing fails in the same two modes; its other checks pass: the four-state check,
+the proofs, scan shift, the skew script, the power ratio (1.34) and the IR script (14.8 mV).
 
 Releases 1.0 and 1.1 were judged on builds resumed from kept stage stamps (see their notes), not
 on a run that rebuilt every stage, and run R26 rebuilt release 1.1's RTL with the same flow
@@ -135,10 +136,10 @@ survive change nothing at the ports (record Runs R22 and R23 on routed wires).
 | macro clock lead | 0.5 to 0.7 ns | 0.544 to 0.689 ns, 12 of 12; register skew 2.644 ns slow and 0.942 ns fast (bank 6's capture registers, whose clock net was detoured) | skew script |
 | mutants caught | 85% of 30, 70% of 20 | 90% and 85% (3 survivors of each set) | sign-off |
 | coverage | 90% lines and branches | passes (3 of 3 items) | sign-off |
-| power virus over workload | at least 1.3 | not ended when this was written; an estimate, since the SRAMs have only a typical power model | power-ratio script |
+| power virus over workload | at least 1.3 | 1.34 (85.62 mW over 63.67 mW); an estimate, since the SRAMs have only a typical power model | power-ratio script |
 | global route overflow | none | 11, not met | run R26 |
 | detailed route | no violations | not met: 3 router violations (Metal5 shorts to VSS) in the ECO database; sign-off's routing check finds 2, and LVS the same 2 | runs, sign-off |
-| static IR drop at 1.25 times, each activity | 24 mV from the taps | not ended when this was written (sign-off's own IR check passes) | IR script |
+| static IR drop at 1.25 times, each activity | 24 mV from the taps | 14.8 mV worst (memory BIST, VSS; workload 6.7 mV, power virus 8.5 mV, whose drop map is [runs/r35_power_virus_drop.png](runs/r35_power_virus_drop.png)), from the ten taps; the chip's TopMetal2 drop adds to it; sign-off's own IR check passes | IR script |
 | memory BIST on all 12 macros | pass | pass on the RTL (bench, with stuck bits found in five macros) and on the ECO database's netlists (gate simulation in sign-off, 24 of 24 items) | bench, sign-off |
 
 ## Building
