@@ -734,7 +734,7 @@ Records of the runs that decided something follow the table.
      - 1,927,553
    * - Run R26, the whole flow from a clean checkout
      - dc97773, from an empty folder (15 threads)
-     - ECO (round 3 of 3 kept), make signoff: not signed off (slack, electrical, routing and LVS fail); placement +0.322 ns, clock tree +0.190 ns, global route -6.021 ns with overflow 11, final -4.294 ns
+     - ECO (round 3 of 3 kept), make signoff: SIGNOFF FAIL, 24 checks passing (slack, electrical, routing and LVS fail); placement +0.322 ns, clock tree +0.190 ns, global route -6.021 ns with overflow 11, final -4.294 ns
      - -0.691
      - -0.691
      - 0.022

@@ -128,11 +128,17 @@ x = 2,742.6, 2,753.5 and 2,806.9 um, in the same strip, on ``u_xbar.capture_data
 Sign-off and the project's checks
 ---------------------------------
 
-Sign-off ran in the same ``make signoff`` from 18:25, beside the project's checks. When this
-record was written its DRC had not ended. Of the groups that had ended, design, size, placement,
-bench, structure, grid, antenna, crossings, macros, coverage, parasitics, corners, constrained,
-exceptions, clocks, sdc, power, gate simulation, equivalence, IR and mutants passed, and these
-failed::
+Sign-off ran in the same ``make signoff`` from 18:25, beside the project's checks, and ended at
+20:02 (DRC took 84 minutes)::
+
+    SIGNOFF FAIL eqp (not signed off): 24 passed; failed: routing, lvs, slack, electrical;
+        not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The make target ended with status 2; the whole run took 6 hours 33 minutes. DRC, LVS's other 11
+items, gate simulation, equivalence, IR, mutants (90% and 85%), coverage (99.5% of lines, 99.4% of
+branches), clocks, power (88.91 mW) and goals passed; record was not applicable, since the run
+wrote its 18 figures to ``runs/signoff.csv`` (setup -0.691 ns, hold +0.025 ns, 1,939,210 um2 of
+cells, 8.29 m of wire). The failed groups::
 
     FAIL  electrical   22 of 28 items passed
         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst clk_core_balance129/X 340.8 fF (at most 300)
@@ -153,8 +159,8 @@ net carries 340.8 fF, the wire of a detour. The worst hold in sign-off is +0.025
 memory BIST, fast corner, ``scan_in[4]`` to the register port's ``request_wdata[6]``).
 
 Of the project's checks, the four-state check, the proofs, scan shift, the skew script (12 of 12
-macros 0.544 to 0.689 ns early; slow skew 2.644 ns, the late branch of bank 6's capture registers
-at up to 6.05 ns) and flat timing of the shift mode passed; flat timing of the functional and
+macros 0.544 to 0.689 ns early; slow skew 2.644 ns, the latest register at 6.051 ns against a mean
+of 3.790 ns; which register that is was not read out) and flat timing of the shift mode passed; flat timing of the functional and
 memory BIST modes failed at -0.691 ns. The power ratio passed at 1.34 (power virus 85.62 mW over
 workload 63.67 mW), and the IR script at 14.8 mV worst at 1.25 times each run's power (memory
 BIST, VSS; workload 6.7 mV, power virus 8.5 mV). ``runs/r35_power_virus_drop.png`` is the

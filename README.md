@@ -30,8 +30,8 @@ stopped with an overflow of 6, and 11 after the repairs; the detoured nets put t
 -6.021 ns, and the ECO's three rounds brought it to -0.691 ns. Sign-off, run in the same `make signoff`, fails
 slack (that endpoint, in the functional and memory BIST modes), electrical (one clock pin,
 `clk_core_balance129/X`, at 340.8 fF against 300 fF: its net to bank 6's capture clock gate was
-detoured in the strip), routing and LVS (two of the shorts, to `net18687` and `net28089`). Its
-DRC had not ended when this was written; the run record gives the rest as it comes. The
+detoured in the strip), routing and LVS (two of the shorts, to `net18687` and `net28089`), and ends `SIGNOFF FAIL eqp
+(not signed off): 24 passed; failed: routing, lvs, slack, electrical`; DRC passed. The
 project's flat timing fails in the same two modes; its other checks pass: the four-state check,
 the proofs, scan shift, the skew script, the power ratio (1.34) and the IR script (14.8 mV).
 
@@ -104,13 +104,13 @@ not a sign-off run as the requirements define it.
 | specification, interface, engine and combining chapters, integration notes, design review | written |
 | reference model and generated vectors | bit-exact with the RTL on every bench run |
 | RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1; the scheduler's free-slot search and the combiner's response tag changed for setup (commits cd17fdc, c342867), each proved equal in function; block record order and burst ages mended (commit ceba2ce) |
-| bench, mutants, coverage | pass on the current RTL (sign-off in run R26): 17 of 17 bench items, coverage 3 of 3 |
+| bench, mutants, coverage | pass on the current RTL (sign-off in run R26): 27 of 30 and 17 of 20 control mutants caught, 99.5% of lines and 99.4% of branches |
 | read-latency proof of the crossbar | passes (k-induction) |
 | floorplan, power grid, placement, scan stitching | run R26: utilization 52.29%, placement +0.322 ns, chains of 1,766 and 1,767 flip-flops; floorplan and scan checks pass in CI |
 | clock tree | run R26: setup +0.190 ns, hold -0.040 ns before global routing, engine 0's path memory 0.409 ns early, which the ECO's gate copy brings to 0.648 ns |
 | global routing | run R26: -6.021 ns, hold -1.108 ns, overflow 11: open (see Status) |
 | detailed routing, final stage, GDS, ECO | run R26: final stage -4.294 ns, hold -0.840 ns, 0 router violations, 4 antenna nets; ECO (round 3 of 3 kept) -0.691 ns, hold +0.022 ns, 3 router violations (Metal5 shorts to VSS), 0 antenna nets: open |
-| sign-off of the routed database | run R26's `make signoff` (commit dc97773): SIGNOFF FAIL: slack, electrical, routing and LVS fail (see Status); DRC had not ended when this was written |
+| sign-off of the routed database | run R26's `make signoff` (commit dc97773): SIGNOFF FAIL, 24 checks passing (DRC among them); slack, electrical, routing and LVS fail (see Status) |
 | hand-off views | built from run R26's ECO database (commit dc97773) and read back, 14 views, 0 problems; the layout is not signed off |
 
 ## Targets and measured results
@@ -133,9 +133,9 @@ survive change nothing at the ports (record Runs R22 and R23 on routed wires).
 | utilization at the floorplan | 52% | 52.29% | floorplan check |
 | outline | 4:1 strip | 4,218.24 x 1,054.62 um, fixed | floorplan check |
 | scan chains | 8 within 5% | 1,766 and 1,767 flip-flops, every chain shifts its pattern out | scan-shift script |
-| macro clock lead | 0.5 to 0.7 ns | 0.544 to 0.689 ns, 12 of 12; register skew 2.644 ns slow and 0.942 ns fast (bank 6's capture registers, whose clock net was detoured) | skew script |
+| macro clock lead | 0.5 to 0.7 ns | 0.544 to 0.689 ns, 12 of 12; register skew 2.644 ns slow and 0.942 ns fast (latest register at 6.051 ns against a mean of 3.790 ns) | skew script |
 | mutants caught | 85% of 30, 70% of 20 | 90% and 85% (3 survivors of each set) | sign-off |
-| coverage | 90% lines and branches | passes (3 of 3 items) | sign-off |
+| coverage | 90% lines and branches | 99.5%, 99.4% | sign-off |
 | power virus over workload | at least 1.3 | 1.34 (85.62 mW over 63.67 mW); an estimate, since the SRAMs have only a typical power model | power-ratio script |
 | global route overflow | none | 11, not met | run R26 |
 | detailed route | no violations | not met: 3 router violations (Metal5 shorts to VSS) in the ECO database; sign-off's routing check finds 2, and LVS the same 2 | runs, sign-off |
