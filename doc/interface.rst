@@ -626,9 +626,14 @@ in Test-Logic-Reset at the first two rising edges of ``tck`` after ``trst_n`` ri
      - 1
      - Captures 0.
 
-A start clears the status, and done rises when the run has finished. A core reset clears the
-controller's own result but not the copy that the TAP holds, so MBIST_STATUS reads the same before
-and after that reset.
+A start clears the status, and done rises when the run has finished. A run takes 8,344 cycles of
+``clk_core`` (71.3 us at 117 MHz). March C- makes ten accesses to each word, one a cycle, over 64,
+256 and 512 words in turn, and each of the three passes ends with 8 cycles in which the compares
+settle. Within a pass every word is written before it is read, so the result does not depend on
+what the macros held before the run. The start and done each pass a two-stage synchronizer. The run
+therefore begins on the third ``clk_core`` edge after Update-DR, and done is captured from the
+fourth ``tck`` edge after the run ends. A core reset clears the controller's own result but not
+the copy that the TAP holds, so MBIST_STATUS reads the same before and after that reset.
 
 Concurrent requests
 -------------------

@@ -372,13 +372,27 @@ def power_virus():
     return case
 
 
-# memory BIST through the TAP, then traffic after a core reset
+# traffic, then memory BIST through the TAP, then traffic after a core reset
 
 def mbist():
     case = Case("mbist", 3)
-    case.step(LIMIT, b=200_000)
+    start(case, 200_000)
+
+    # the run must pass whatever the macros held before it, so traffic first fills queue slots, the
+    # first context of each combining bank, the path memories and the output buffer
+    case.write(DESC, eqp_model.descriptor(6, 2, 9, (0, 1), (0, 1)))
+    case.write(DESC + 4, eqp_model.descriptor(7, 3, 9, (2, 0), (2, 3)))
+    for position in range(4):
+        case.send(case.make(6, 2, position))
+        case.send(case.make(7, 3, position))
+    for index in range(6):
+        case.send(plain_burst(case, index))
+    case.wait_all()
+    case.check_registers()
+
     case.step(TAP_RESET)
     case.step(TEST_MODE, b=1)
+    case.model.reset()
 
     # in test mode the register port runs on clk_core, so it answers with clk_reg stopped
     case.step(REG_CLOCK, b=0)

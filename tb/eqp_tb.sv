@@ -660,13 +660,11 @@ module eqp_tb;
   localparam logic [3:0] TAP_MBIST_START = 4'b1000;
   localparam logic [3:0] TAP_MBIST_STATUS = 4'b1001;
 
-  // March C- makes ten accesses to each word, one a cycle. Every macro follows one broadcast address, so a
-  // run takes at least one march over the 512-word banks and at most one over each macro size in turn.
-  // The allowance covers the start and done crossings, a few tck periods each, and the compare drain.
-  localparam longint BIST_SHORTEST_RUN = 10 * 512;
-  localparam longint BIST_LONGEST_RUN = 10 * (512 + 256 + 64) + 200;
+  // the start is taken on the third clk_core edge after Update-DR, and done is read at a Capture-DR
+  // from the fourth tck edge after the run ends
+  localparam longint BIST_RUN_CYCLES = 8344;
 
-  // this falls within the shortest run, and a run restarted then could not end within the longest
+  // a run restarted this far in would end this much late
   localparam longint SECOND_START_DELAY = 4000;
 
   logic [3:0] instruction_shift = '0;
@@ -728,6 +726,8 @@ module eqp_tb;
 
   function automatic void check_bist_status(int length, logic [31:0] captured);
     longint elapsed;
+    real earliest_done;
+    real latest_done;
     if (!status_scan || length < 14)
       return;
     if (!captured[0] && captured[13:1] != 0)
@@ -735,15 +735,17 @@ module eqp_tb;
     if (captured[0] && captured[1] != (captured[13:2] == 0))
       fail($sformatf("MBIST_STATUS %h has a pass bit that disagrees with its fail bits", captured[13:0]));
     elapsed = status_scan_cycle - bist_start_cycle;
-    if (bist_started && !captured[0] && elapsed > BIST_LONGEST_RUN && !bist_overdue) begin
-      fail($sformatf("memory BIST not done %0d cycles after its start, and a run over every macro size takes at most %0d",
-                     elapsed, BIST_LONGEST_RUN));
+    earliest_done = BIST_RUN_CYCLES + 2 + 3 * tck_period / core_period - 1;
+    latest_done = BIST_RUN_CYCLES + 3 + 4 * tck_period / core_period + 1;
+    if (bist_started && !captured[0] && elapsed > latest_done && !bist_overdue) begin
+      fail($sformatf("memory BIST not done %0d cycles after its start, and a run of %0d cycles is read as done by %0.1f",
+                     elapsed, BIST_RUN_CYCLES, latest_done));
       bist_overdue = 1'b1;
     end
     if (captured[0] && bist_started) begin
-      if (elapsed < BIST_SHORTEST_RUN)
-        fail($sformatf("memory BIST done %0d cycles after its start, and March C- over 512 words takes at least %0d",
-                       elapsed, BIST_SHORTEST_RUN));
+      if (elapsed < earliest_done)
+        fail($sformatf("memory BIST done %0d cycles after its start, and a run of %0d cycles can be read as done at %0.1f at the earliest",
+                       elapsed, BIST_RUN_CYCLES, earliest_done));
       if (second_start_cycle > bist_start_cycle && captured[13:0] != 14'b11)
         fail($sformatf("memory BIST with a second start ended with MBIST_STATUS %h, expected done and pass", captured[13:0]));
       $display("memory BIST done within %0d cycles of its start", elapsed);
