@@ -55,6 +55,12 @@ these rows gives each of the four groups as open, under its row.
 
 ## Since release 1.1
 
+Commit 9d1fc4d changes the bench and the interface's memory BIST text, not the RTL or the flow.
+The interface now gives a run's length (8,344 cycles of `clk_core`), the delays of its start and
+done through their synchronizers, and that a run's result does not depend on what the macros held
+before it. The bench holds done to that length, and the `mbist` run sends traffic through every
+macro before the BIST run.
+
 Commit dc97773 changes, since release 1.1, the specification's Data flow sentence on a burst
 detected as GMSK against an 8PSK MCS (a mismatch only at a position not yet seen, as the interface
 and combining chapters say), and the flow's comments, none of its commands. No release is made
@@ -104,7 +110,7 @@ not a sign-off run as the requirements define it.
 | specification, interface, engine and combining chapters, integration notes, design review | written |
 | reference model and generated vectors | bit-exact with the RTL on every bench run |
 | RTL, all units at full size, 3 engines, 12 macros | frozen at commit 204a6f1; the scheduler's free-slot search and the combiner's response tag changed for setup (commits cd17fdc, c342867), each proved equal in function; block record order and burst ages mended (commit ceba2ce) |
-| bench, mutants, coverage | pass on the current RTL (sign-off in run R26): 27 of 30 and 17 of 20 control mutants caught, 99.5% of lines and 99.4% of branches |
+| bench, mutants, coverage | pass on the current RTL and bench (`bash .ci/run` at commit 9d1fc4d): 27 of 30 and 17 of 20 control mutants caught, 99.5% of lines and 99.4% of branches |
 | read-latency proof of the crossbar | passes (k-induction) |
 | floorplan, power grid, placement, scan stitching | run R26: utilization 52.29%, placement +0.322 ns, chains of 1,766 and 1,767 flip-flops; floorplan and scan checks pass in CI |
 | clock tree | run R26: setup +0.190 ns, hold -0.040 ns before global routing, engine 0's path memory 0.409 ns early, which the ECO's gate copy brings to 0.648 ns |
@@ -117,8 +123,8 @@ not a sign-off run as the requirements define it.
 
 The figures are of run R26, the `make signoff` from a clean checkout of commit dc97773, from
 sign-off and the project's checks that it ran, unless a row names another source. `bash .ci/run`
-passed on a clean checkout of commit dc97773 with `THREADS=4` and an empty home folder in 37
-minutes; the later commits change only documents and run records. Of the mutants, the three that
+passed on a clean checkout of commit 9d1fc4d with the default `THREADS` (8) and an empty home
+folder in 39 minutes; the later commits change only documents. Of the mutants, the three that
 survive change nothing at the ports (record Runs R22 and R23 on routed wires).
 
 | target | specification | measured | source |
@@ -140,7 +146,7 @@ survive change nothing at the ports (record Runs R22 and R23 on routed wires).
 | global route overflow | none | 11, not met | run R26 |
 | detailed route | no violations | not met: 3 router violations (Metal5 shorts to VSS) in the ECO database; sign-off's routing check finds 2, and LVS the same 2 | runs, sign-off |
 | static IR drop at 1.25 times, each activity | 24 mV from the taps | 14.8 mV worst (memory BIST, VSS; workload 6.7 mV, power virus 8.5 mV, whose drop map is [runs/r35_power_virus_drop.png](runs/r35_power_virus_drop.png)), from the ten taps; the chip's TopMetal2 drop adds to it; sign-off's own IR check passes | IR script |
-| memory BIST on all 12 macros | pass | pass on the RTL (bench, with stuck bits found in five macros) and on the ECO database's netlists (gate simulation in sign-off, 24 of 24 items) | bench, sign-off |
+| memory BIST on all 12 macros | pass | pass on the RTL (bench at commit 9d1fc4d: a run after traffic has filled every macro, done read within the window that the 8,344-cycle run and its synchronizers allow, and stuck bits found in five macros) and on the synthesized netlist (sign-off's gate simulation at commit 9d1fc4d, 12 of 12 runs, each from three random starts and from all ones); on the ECO database's netlist it passed with the bench of commit dc97773 (run R26's sign-off, 24 of 24 items), and the current bench has not been run on it | bench, sign-off |
 
 ## Building
 
